@@ -356,6 +356,7 @@ module cavern_mts #(
   mts_continuity u_continuity (
     .clk       (core_clk),
     .rst       (core_rst),
+    .scan_en   (scan_en),
     .in_valid  (merge_out_valid),
     .in_rec    (merge_out_rec),
     .in_first  (merge_out_first),
@@ -386,6 +387,7 @@ module cavern_mts #(
   );
 
   mts_cdc u_cdc (
+    .scan_en           (scan_en),
     .core_clk          (core_clk),
     .core_rst          (core_rst),
     .at_boundary       (at_boundary),
