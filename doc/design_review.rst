@@ -1,0 +1,116 @@
+Cavern-MTS design review
+========================
+
+The plan was reviewed before any design work by working concrete cases through it: area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the hazards of the design itself. Findings R1 to R16 come from that review. R17 to R20 were found on a second reading of the plan, and R20 records our own change to the merge. Cavern-MTS plan carries every fix below.
+
+Every row stays open until the test or run in its last column has passed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - no.
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R1
+     - A chunk ending in a short block (300 records, whose last block enters the network 6 cycles after the one before) overwrote the writer's previous block before its last ranks were written.
+     - high
+     - Blocks enter the network at least ``SORT_BLOCK/2`` cycles apart, and the writer copies each sorted block into a register of its own.
+     - bench run with random lengths and keys, including 17, 300 and 2,047 records, checked row by row
+   * - R2
+     - With a 62-bit compare, padding tied with a record whose key is all ones, and equal keys left the network in wiring order, which left the order of their rows undefined.
+     - high
+     - The network compares key and slot (66 bits), padding takes the top slots with all-ones keys, and the tree breaks ties toward the lower way. The sort is stable.
+     - bench run with random lengths and keys, with all-ones keys in short blocks and many equal keys checked for arrival order
+   * - R3
+     - A core reset during a configuration write deadlocked the handshake, because the answering side waited after its reset for the requester to go idle.
+     - high
+     - Only the requester waits after a reset of its side. The answerer answers any request it finds high. Held data has no reset and changes only while the handshake is idle.
+     - bench run ``reset_handshake``, which resets each side in every cycle of both handshakes and then writes the configuration and reads a counter
+   * - R4
+     - A reset of one side alone left the core running with a configuration other than the one the registers showed.
+     - high
+     - The register side sends the whole configuration again after a reset of either side. After a core reset ``tready`` stays low until it lands. After a fabric reset the core takes it at the next chunk boundary (R17).
+     - bench runs ``reset_core`` and ``reset_fabric``, with a non-default configuration, each side reset alone, and the next chunk and the read-back checked
+   * - R5
+     - A core reset in mid-stream cut a row packet short of ``tlast`` and let the next chunk start at an arbitrary input beat.
+     - high
+     - ``core_rst_n`` also resets the trace source and the row sink, and Cavern-MTS interface lists what a core reset drops.
+     - bench run ``reset_core``, with a reset in mid-chunk followed by a full chunk checked
+   * - R6
+     - Ports took transfers while the logic behind them was still in reset. An AHB write in the first cycle after release was answered OKAY and lost.
+     - high
+     - Each reset takes hold and ends at the third edge after its pin changes. The streams keep ``tready`` and ``tvalid`` low, and an AHB transfer in the tail gets wait states and then completes.
+     - bench runs ``reset_core``, ``reset_fabric`` and ``reset_both``, with a stream beat and an AHB access in the first cycle after each reset and in every cycle of the tail
+   * - R7
+     - With ``SORT_BLOCK`` = 8 a chunk has 34 group changes, each of which emptied the tree, and took 6,393 of its 6,400 cycles. The smaller outline could not fit a tier in a leg.
+     - high
+     - Group changes no longer empty the tree and cost one marker cycle per group (R20), about 6,233 cycles at 16 and 6,251 at 8 (estimates). ``SORT_BLOCK`` = 8 gets a floorplan of its own.
+     - bench run ``workload`` at the chosen size (``chunk_cycles``), and the floorplan check at that size
+   * - R8
+     - A full chunk after a short one waited for a free buffer. Measured between last rows it took about 6,990 cycles.
+     - medium
+     - S is released when pass 3 starts, and a chunk's time counts from the later of its last accepted record and the exit of the chunk ahead.
+     - bench run ``workload``, with short chunks followed by full ones (``chunk_cycles``)
+   * - R9
+     - The row FIFO (3 to 4 entries) was shorter than its credit loop of 5 to 6 cycles, and pass 3 ran at 0.67 to 0.8 rows per cycle.
+     - medium
+     - Eight rows of 134 live bits, more than the loop length plus one.
+     - bench run ``workload``, which needs one row per cycle in pass 3 with the output always ready
+   * - R10
+     - A refill request that lost arbitration had nowhere to wait, and a second pop of the same way overwrote it.
+     - medium
+     - Each way has a two-deep in-order request queue, and each bank serves the ways round robin.
+     - bench run with random lengths and keys, with many equal keys across group changes, checked row by row
+   * - R11
+     - The early macro clock was planned at the slow corner (50 ps). At the fast corner that is about 30 ps, short of the 58 ps that hold needs there.
+     - medium
+     - The port registers hang on a late leaf, at least 40 ps behind each macro clock pin at the fast corner.
+     - run record of fast-corner hold at the macro pins after the clock tree, with the hold buffer count
+   * - R12
+     - The first outline, 336 by 306 um, came out at about 65% once flops were counted as SDFH with real cell areas.
+     - medium
+     - A box of about 344 by 313 um, sized from 16,400 um² of cells and taps.
+     - run record of the utilization of the L at the first placement, before RTL freeze
+   * - R13
+     - The placed count was too low (it missed about 11,000 flow additions before repair, and the network and merger were larger), and the ``SORT_BLOCK`` rule compared a synthesized count with a placed target.
+     - medium
+     - Estimates corrected. ``SORT_BLOCK`` is chosen by the projected placed count.
+     - cell counts at synthesis and at the first placement, in the run table
+   * - R14
+     - Clock to Q and setup were 25 to 35 ps optimistic, which inflated every path budget.
+     - low
+     - Budgets restated from the Liberty figures, about 540 ps of logic per cycle.
+     - run record of placed timing at the slow corner, within 5% of the period
+   * - R15
+     - The address order flag cannot rise from the ports, and its branch and mutants could never be covered.
+     - low
+     - Kept as a check of the sort path, and made testable by a register-controlled injection that inverts one address bit of one record.
+     - bench run ``errors``, in which the injected error raises ``ADDR_ORDER`` and nothing else does
+   * - R16
+     - SDFH has only QN. A chain inverts only when its length is odd, not always, as the plan had said.
+     - low
+     - Chain polarity follows chain length.
+     - scan shift simulation through every chain
+   * - R17
+     - A fabric reset while a chunk was being accepted deadlocked the trace input. The core lowered ``tready`` until the resent configuration landed, but took configuration only between chunks.
+     - high
+     - The open chunk finishes under its old configuration. Only a core reset lowers ``tready`` to wait for configuration.
+     - bench run ``reset_fabric``
+   * - R18
+     - Comparing a read with the previous record misses wrong reads and flags correct ones. Write 5, read 9, read 9 missed the second wrong read, and write 5, read 9, read 5 flagged the correct one.
+     - high
+     - An expected-value register is loaded on every first access and every write, and repeated-access reads are compared with it. A first-access read is not flagged.
+     - bench run ``errors``
+   * - R19
+     - Without a suitable crossing, errors could be lost or fail to raise ``irq``. A clear delayed to a chunk boundary erased a second error.
+     - high
+     - Status snapshots are requested continuously. Each moves the new error events atomically into sticky bits on the register side, where set wins over clear, and ``irq`` comes from the sticky bits.
+     - bench run ``errors``
+   * - R20
+     - Our change. The group parity bit cannot tell group g from group g + 2 when a way's run in group g + 1 is empty, and the end of a pass needs a marker anyway.
+     - high
+     - End-of-run markers, merged in pairs at each node, so that the root emits one marker per group. The cost is one cycle per group, 19 cycles on a full chunk (estimate).
+     - ``chunk_cycles`` from bench run ``workload``

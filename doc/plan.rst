@@ -1,0 +1,454 @@
+Cavern-MTS plan
+===============
+
+Cavern-MTS sorts a zkVM memory trace one chunk at a time and returns a checked row for each record, ready for the memory argument of the prover. Records arrive two per beat on a 256-bit AXI4-Stream input, in chunks of up to 2,048. A bitonic network sorts blocks of 16 keys, an 8-way merge tree combines the sorted runs in three passes through SRAM, and a continuity generator compares each record with the one before it. The accelerator carries eight of these slices beside its NTT and hash engines. We build one slice flat, as a single sign-off level, on ASAP7 with the metal stack cut to M7.
+
+What is seen at the ports and registers, with the rules that the testbench checks there, is specified in Cavern-MTS interface and is not repeated here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - item
+     - name
+   * - top module and sign-off level
+     - ``cavern_mts``
+   * - clocks
+     - ``core_clk`` at 1.40 GHz (714 ps), ``fabric_clk`` at 500 MHz, asynchronous to each other
+   * - resets
+     - ``core_rst_n`` (also the reset of both streams) and ``fabric_rst_n`` (the AHB reset), active low
+   * - modes
+     - ``func``, and ``shift`` with ``scan_en`` high and both clocks at 100 MHz
+   * - sizing parameter
+     - ``SORT_BLOCK`` on ``cavern_mts``, 16 planned, 8 allowed
+   * - wrappers
+     - ``mts_sram`` (``fakeram_256x128``), ``mts_clock_gate`` (integrated clock gate), ``mts_sync`` (two flops)
+
+Data flow
+---------
+
+The trace input (``mts_trace_in``) takes each beat into a small queue, which lets ``s_axis_trace_tready`` come from a register, and checks ``tkeep``. Its key former builds the 62-bit sort key ``{addr[31:2], ts}`` of each record. The rest of the record (value, write flag and byte offset, plus an injection flag) goes to the slot buffer at the record's slot, which is its arrival position in its block. When 16 records are staged, their keys enter the network together, each with its 4-bit slot in the low bits, 66 bits per lane.
+
+The network (``mts_bitonic``) has 10 compare-exchange stages, one per cycle, and compares the whole 66-bit lane as an unsigned number. The block leaves it 10 cycles later in ascending order. The run writer (``mts_run_writer``) copies the sorted block into a register of its own and over the next 8 cycles writes two ranks a cycle into the chunk buffer being filled, joining each key with its payload from the slot buffer. A sorted block is a run of 16 records in SRAM.
+
+Once the last block of a chunk is written, the chunk waits for the merger (``mts_merger``), which ``mts_pass_seq`` runs through three passes. Pass 1 merges groups of eight 16-record runs into 128-record runs, pass 2 makes 1,024-record runs, and pass 3 merges the last two into the sorted chunk and hands it to the continuity generator (``mts_continuity``) at one record per cycle. The generator forms the row, with the gap limbs, the first-access flag and the error flags, and the row output (``mts_row_out``) queues it in an 8-row FIFO and drives ``m_axis_row`` from a skid register.
+
+Inside the core a record is 97 bits, stored one per SRAM word with the upper 31 bits zero.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - bits
+     - field
+   * - [61:0]
+     - sort key, word address ``addr[31:2]`` in [61:32] and timestamp in [31:0]
+   * - [63:62]
+     - byte offset ``addr[1:0]``
+   * - [95:64]
+     - value
+   * - [96]
+     - write flag
+
+The last block of a chunk may be short. Records take slots in arrival order and the empty top slots get an all-ones key. Because the network compares key and slot together, padding sorts after any record, even a record whose key is all ones (it holds a lower slot), and records with equal keys leave the block in arrival order. The writer drops the ranks at or above the block's record count, and padding does not reach SRAM.
+
+Blocks enter the network at least ``SORT_BLOCK/2`` cycles apart. That is the time the input needs to deliver a full block. The spacing therefore costs nothing at full rate, and it gives the writer its 8 cycles per block even when a short block follows closely. In a chunk of 300 records, for example, the last block of 12 records is staged only 6 cycles after the block before it.
+
+The slot buffer (``mts_slot_buffer``) has four banks of 16 slots, and block ``b`` uses bank ``b mod 4``. A bank is busy from the first record staged into it until the writer has issued its last read, about 8 + 10 + 8 cycles plus a few register stages, or roughly 28 cycles. With a block every 8 cycles at full rate, four banks keep the input running (estimate).
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 58 20
+
+   * - unit
+     - function
+     - estimate
+   * - ``mts_trace_in``
+     - AXI4-Stream sink, ``tkeep`` and length rules, key former, block staging, slot buffer writes, block spacing, chunk boundary
+     - 1.6k flops
+   * - ``mts_slot_buffer``
+     - four banks of 16 slots of 36 bits, two writes and two registered reads per cycle
+     - 2.3k flops
+   * - ``mts_bitonic``
+     - 10 compare-exchange stages for 16 lanes (6 for 8), one stage per cycle, tag carried beside the keys
+     - 10.6k flops, 27k cells
+   * - ``mts_run_writer``
+     - block register, two writes per cycle into the filling buffer, padding dropped, error injection
+     - 1.3k flops
+   * - ``mts_chunk_buffers``
+     - 24 ``mts_sram``, each with its port register and read register in its channel
+     - 4.9k flops
+   * - ``mts_merger``
+     - 8 ways (``mts_merge_way``) with request queues and prefetch entries, a round-robin arbiter per bank (``mts_merge_arbiter``), crossbar, tree of seven nodes (``mts_merge_node``), merge writer
+     - 4.7k flops, 16k cells
+   * - ``mts_pass_seq``
+     - buffer roles, queue of filled chunks, pass sequencing
+     - small
+   * - ``mts_continuity``
+     - two stages comparing adjacent sorted records, gap limbs, flags, expected value for reads
+     - 0.4k flops
+   * - ``mts_row_out``
+     - 8-row FIFO of 134 live bits, credit return, skid and output registers
+     - 1.4k flops
+   * - ``mts_cdc``, ``mts_ahb_regs``
+     - both handshakes, counters and error accumulation on the core side, AHB-Lite slave, registers and ``irq`` on the fabric side
+     - 1.2k flops
+
+Memories and striping
+---------------------
+
+The 24 macros form three chunk buffers, A, B and C, of eight banks each. A bank is one ``fakeram_256x128`` holding 256 records, and a buffer holds one full chunk. The macros are single-port, and no pass reads and writes the same buffer. At any time one buffer fills from the writer while a chunk already filled is merged between the other two. The filled buffer P and a scratch buffer S carry the passes. Pass 1 reads P and writes S, pass 2 reads S and writes P, and pass 3 reads P and feeds the continuity generator.
+
+Element ``k`` of run ``j`` is stored in bank ``(k + j) mod 8`` at word ``(j * L + k) div 8``, where ``L`` is the run length of the pass's input (16, 128 and 1,024, or 8, 64 and 512 with ``SORT_BLOCK`` = 8). In other words the word is the record's position in the chunk divided by eight, and the bank rotates by one from each run to the next. Two properties follow:
+
+* The writer's two records per cycle, ranks ``2c`` and ``2c + 1`` of a block, always land in two different banks.
+* The eight runs of a merge group start in eight different banks, and the first reads of a group do not collide.
+
+For example, in pass 1 of a full chunk way 3 of group 0 reads block 3. Its rank 0 is record 48 of the chunk and lies in bank 3 at word 6, and its rank 1 lies in bank 4 at word 6.
+
+Passes 1 and 2 write their output by the same rule. Output position ``q`` of output run ``g`` goes to bank ``(q + g) mod 8`` at word ``q div 8``, which is the layout that the next pass expects.
+
+Merge
+-----
+
+The merger has eight ways and a tree of seven 2-input nodes. In group ``g`` way ``w`` reads run ``8g + w`` in order. Each way has a two-deep request queue and four prefetch entries behind a head register. A request is queued on the same edge as the pop that frees its entry, and the refill then takes four edges:
+
+#. the bank arbiter drives the request into the macro's port register
+#. the macro captures the address
+#. the macro's read register captures the word
+#. the crossbar, a 24-to-1 select for each way, writes the word into the prefetch entries, or into the head directly when the entries are empty.
+
+With a head and four entries covering the loop, a way supplies one record per cycle as long as its reads do not collide. Each bank serves the ways round robin. A request that loses waits in its way's queue, which keeps the way's requests in order, and the prefetch entries absorb the delay.
+
+Each node compares the heads of its two children, passes the smaller one on and advances that child, all in one cycle. A node holds a head and a skid register. It fires whenever it holds at most one record and both children show a valid head, without waiting on its parent's decision in the same cycle. Ties go to child 0, the lower-numbered way, which holds the earlier run. Together with the slot order inside the network this makes the whole sort stable, and equal keys leave in arrival order.
+
+Each way follows its run with an end-of-run marker, and an empty run is a marker alone. A node handles markers by three rules:
+
+* A record beats a marker and goes first.
+* Two markers merge into one, and the node pops both children.
+* Two records compare on the key, with ties to child 0.
+
+The root therefore emits all records of a group followed by a single marker, and the next group's records follow without the tree being emptied. The merge writer closes its output run on the root's marker, and after the last group of a pass the ways stop. A marker takes one cycle at the root. A full chunk therefore pays one cycle per group, 16 + 2 + 1 = 19 cycles with ``SORT_BLOCK`` = 16 and 32 + 4 + 1 = 37 with ``SORT_BLOCK`` = 8.
+
+We first planned a group parity bit above the key instead of markers. A node can only tell that a child's run has ended when a record of the next group appears at that child. If the way's run in group ``g + 1`` is empty, the next record it shows belongs to group ``g + 2``, whose parity reads the same as group ``g``, and the two groups would merge. The end of a pass needs a marker in any case. The markers remove both problems for 19 cycles per full chunk (Cavern-MTS design review, R20).
+
+In pass 3 the root feeds the continuity generator, one record per cycle, and only while it holds a row credit. The credit counter starts at the FIFO depth of 8 and gets one credit back whenever a row leaves the FIFO. The credit loop (issue, continuity stages, FIFO write, FIFO read, credit return) is 5 to 6 cycles long. Eight entries keep pass 3 at one row per cycle while the output is ready, and the merger stops cleanly when the sink stalls. ``m_axis_row_tready`` reaches only the output and skid registers.
+
+Buffer allocation
+-----------------
+
+Each buffer is in one of four roles: free, filling, filled and waiting for the merger, or merging (as P or S). ``mts_pass_seq`` offers the trace input a free buffer in advance, and the trace input takes it with the first record of a new chunk. When the writer reports the chunk's last write, the buffer becomes filled and joins a queue of at most two chunks. An idle merger takes the oldest filled chunk as P and a free buffer as S, releases S when pass 3 starts and releases P when pass 3 ends.
+
+The trace input is offered a buffer only while the merger holds a chunk, or while two buffers are free. An idle merger therefore always finds a scratch buffer for the next waiting chunk. In a stream of full chunks the block holds three at once. For example, chunk ``n`` is in pass 3 in A, chunk ``n + 1`` waits in C, and chunk ``n + 2`` fills B, which chunk ``n`` released at the start of its pass 3. When chunk ``n`` leaves, chunk ``n + 1`` starts at once with A as its scratch buffer.
+
+This cannot deadlock. The merger does not wait for the trace input, and a merge releases both its buffers with nothing but row credits, which the sink returns. When the merger goes idle it has just released P, and a waiting chunk starts in the next cycle. When it is idle with nothing waiting, the trace input holds at most one buffer and takes another only if one stays free. The only wait that can last is on the row sink, which is back-pressure and not deadlock. A short chunk goes through the same roles in fewer cycles.
+
+Throughput
+----------
+
+The merge sets the rate. A full chunk needs 3 x 2,048 = 6,144 merge cycles at one record per cycle, and the rest is start-up, markers and pipelines.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - item
+     - ``SORT_BLOCK`` = 16
+     - ``SORT_BLOCK`` = 8
+   * - merge, 3 x 2,048 records
+     - 6,144
+     - 6,144
+   * - pass starts (refill and tree fill), 3 x about 15
+     - about 45
+     - about 45
+   * - end-of-run markers
+     - 19
+     - 37
+   * - network, writer, continuity and row pipelines
+     - about 25
+     - about 25
+   * - total
+     - about 6,233
+     - about 6,251
+   * - margin to 6,400
+     - about 167
+     - about 149
+
+These totals are estimates until the workload run of the testbench has measured them. Filling a full chunk takes 1,024 cycles at two records per beat and overlaps the merge of the chunk ahead. The input therefore accepts at full rate in bursts and is held off by ``tready`` the rest of the time. On average the block takes a record about every three cycles.
+
+The chunk time is defined in Cavern-MTS interface, section Chunk rate. The workload run streams full chunks back to back, then short chunks followed by full ones, and prints ``FIGURE chunk_cycles N`` with the largest time over its full chunks. The sign-off goal ``bench_chunk_cycles`` holds it to 6,400.
+
+Clocks
+------
+
+``core_clk`` runs at 1.40 GHz to match one 256-bit beat per cycle to one HBM3 channel. A channel of 64 data pins at 5.6 Gb/s carries 358.4 Gb/s, as do 256 bits at 1.40 GHz. ``fabric_clk`` runs at 500 MHz and is asynchronous to ``core_clk``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 14 14 28
+
+   * - clock
+     - ``func``
+     - ``shift``
+     - setup uncertainty
+     - hold uncertainty
+     - clocks
+   * - ``core_clk``
+     - 714 ps
+     - 10 ns
+     - 21 ps
+     - 8 ps
+     - everything except the register side
+   * - ``fabric_clk``
+     - 2.0 ns
+     - 10 ns
+     - 60 ps
+     - 8 ps
+     - ``mts_ahb_regs`` and the fabric side of ``mts_cdc``
+
+Every wide register bank with an enable sits behind an ``mts_clock_gate``, a latch-based gate that synthesis maps to the kit's integrated clock gate. Its test enable is ``scan_en``, which makes every register shift in ``shift`` mode. The network's stage registers are gated by each stage's valid bit, and the largest unit draws clock power only while blocks pass through it.
+
+Resets
+------
+
+Both reset pins are asynchronous and active low, and each is synchronized in its domain by a two-flop ``mts_sync`` followed by one reset register (``u_core_reset_sync`` and ``u_fabric_reset_sync`` in ``cavern_mts``). A reset therefore takes hold at the third rising edge of its clock after the pin falls and ends at the third rising edge after the pin rises, and a pin held low for N cycles gives N cycles of reset. The cycles between the pin rising and the reset ending are the tail. Inside the units each register has a synchronous active-high reset, or none where a valid bit covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 66
+
+   * - reset
+     - minimum low time
+     - effect
+   * - ``core_rst_n``
+     - 4 ``core_clk`` cycles
+     - drops every chunk, record and row, clears the core's configuration, error events and counters, holds ``s_axis_trace_tready`` and ``m_axis_row_tvalid`` low
+   * - ``fabric_rst_n``
+     - 6 ``fabric_clk`` cycles
+     - restores the register defaults and resets the register side of both handshakes, while the core keeps running
+
+``core_rst_n`` is also the reset of the trace source and the row sink. After a core reset the next chunk starts with its first beat, and no row packet is left open. A core reset clears ``cfg_valid``, and ``tready`` stays low through the tail and until the register side has sent the configuration again. The registers stay readable throughout, and ``STATUS.CORE_RESET`` shows the reset.
+
+On the register side the AHB slave's front end runs on the synchronized pin (``front_rst``) and the register logic one stage later (``reg_rst``). The master is reset by the same pin and drives IDLE while it is low, and ``ahb_hreadyout`` is held high from the fifth edge after the pin falls. An address phase accepted in the tail is captured by flops without reset and held with wait states until the register logic leaves reset, and it then completes within two cycles. No transfer is lost. The fabric minimum is the longer of the two because ``hreadyout`` is forced high only at the fifth edge, and six cycles make sure the master has seen it high before the pin rises.
+
+When both pins fall together each needs the minimum of its domain. Neither needs a minimum in the other clock, because each handshake recovers from a reset of either side by its protocol.
+
+Crossings
+---------
+
+Every signal between the domains crosses in ``mts_cdc`` through an ``mts_sync``. There are two four-phase handshakes, one for configuration and one for status. Their held-data registers have no reset and change only while their handshake is idle. The receiving side can therefore copy them as a word once it sees the request or acknowledge. After a reset of its side only the requesting side waits, until it sees the acknowledge low. The answering side answers any request that it finds high, and its acknowledge flop has no reset. A reset of either side at any point of an exchange therefore leaves a handshake that completes (R3). The constraints bound each crossing path with a maximum delay and cut only its hold check.
+
+Configuration
+~~~~~~~~~~~~~
+
+The register side requests and the core answers. The register side sends the whole configuration after a fabric reset, after each write to ``CONFIG``, and whenever it sees the core without a configuration (``core_ready`` low) while the handshake is idle. The core answers only at a chunk boundary (``at_boundary`` from ``mts_trace_in``), and then copies the held data into its configuration and sets ``cfg_valid``. The trace input latches that configuration with the first beat of each chunk.
+
+After a core reset ``tready`` stays low until a configuration has landed. The core thus does not run a chunk with a configuration that the registers do not show (R4). A fabric reset alone does not lower ``tready``. The open chunk finishes under its old configuration, and the default configuration that the register side then sends is taken at the next chunk boundary like any other change (R17).
+
+Status snapshots
+~~~~~~~~~~~~~~~~
+
+The register side requests snapshots continuously, and the core answers each request at once. On answering it copies into the held registers the error events recorded since the previous snapshot, together with any event of that same cycle, then clears its accumulator, and it copies the chunk and row counters and the busy bit alongside. When the register side sees the acknowledge rise it takes the snapshot in one step and ORs the error events into ``ERROR``, where each bit stays set until software writes 1 to it. An event and a clear of the same bit in one cycle leave the bit set. ``irq`` is registered from ``ERROR & IRQ_ENABLE``. Because the sticky bits live on the register side, a clear acts only on events that have already arrived, and each event crosses once (R19).
+
+A full four-phase loop takes about 8 fabric cycles, two synchronizer passes in each direction. An event that just missed a snapshot waits for the next one and then for its acknowledge. It reaches ``ERROR`` within about 14 fabric cycles, against the 32 that Cavern-MTS interface allows (estimate). ``CORE_RESET`` and ``CORE_READY`` cross as levels through synchronizers of their own in about 4 fabric cycles, against the 8 allowed.
+
+Modes and scan
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 18 18 36
+
+   * - mode
+     - ``scan_en``
+     - ``core_clk``
+     - ``fabric_clk``
+     - timed
+   * - ``func``
+     - 0
+     - 714 ps
+     - 2.0 ns
+     - all functional paths, port budgets, crossings
+   * - ``shift``
+     - 1
+     - 10 ns
+     - 10 ns
+     - scan paths, ``scan_in`` and ``scan_out``
+
+Scan is full, with 16 chains. Chains 0 to 14 hold the ``core_clk`` flops and chain 15 holds the ``fabric_clk`` flops. No chain crosses a domain, and no lockup latch is needed. With about 27,000 core flops a core chain holds about 1,800 flops, and one load takes about 18 us at 100 MHz (estimate). No chain ends on a synchronizer's first stage, because the tester must not sample a possibly metastable flop directly.
+
+The flow replaces the flops with SDFH scan flops after the floorplan and stitches the chains by location after global placement. SDFH has only an inverting output (QN), and each scan cell inverts what it shifts. A chain of odd length returns its input inverted and one of even length returns it unchanged, and the scan shift simulation takes each chain's polarity from its length (R16).
+
+Timing budget
+-------------
+
+At the slow corner (SS, 0.63 V, 100 C) a fanout-of-4 inverter takes about 24 ps. SDFHx1 takes 73 to 90 ps from clock to QN at ordinary loads and needs 24 to 30 ps of setup. Taking the worst of each and the 21 ps of uncertainty from the 714 ps period leaves 573 ps. The 5% derate and clock variation take about 33 ps more, which leaves about 540 ps of logic and wire in each core cycle, or about 22 fanout-of-4 delays.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 50 16 16
+
+   * - path
+     - content
+     - estimate
+     - margin
+   * - network stage
+     - 66-bit compare, select fanning out to 132 mux bits, swap, wire across up to eight lanes
+     - 400 ps
+     - 140 ps
+   * - tree node
+     - 62-bit compare with the marker bits, 98-bit select, head advance
+     - 430 ps
+     - 110 ps
+   * - macro read
+     - 218 ps clock to output plus the 10% derate of a typical-only view, wire to the read register
+     - 290 ps
+     - 250 ps
+   * - crossbar
+     - up to 300 um of repeated wire, 24-to-1 select, prefetch write
+     - 350 ps
+     - 190 ps
+   * - refill request
+     - queue, bank arbiter, up to 300 um of repeated wire to a port register
+     - 320 ps
+     - 220 ps
+   * - trace input
+     - 290 ps external, input buffer and wire to the first flop
+     - 370 ps left
+     -
+   * - row output
+     - 320 ps external, clock to QN, wire and output buffer
+     - 285 ps left
+     -
+
+The tree node is the tightest core path and must close in one cycle for the merge to sustain one record per cycle. On the register side the 2.0 ns period leaves about 0.9 ns for each AHB path after its 1.0 ns external budget, which the small register logic meets easily.
+
+The macro model needs 50 ps of hold on each input. With 8 ps of hold uncertainty a macro input must arrive 58 ps after the macro's clock. Hold binds at the fast corner, where a clock lead planned at the slow corner shrinks (50 ps at the slow corner is about 30 ps at the fast one). We put the port registers of each channel on a late leaf of the clock tree, where each macro's clock pin leads the registers that drive it by at least 40 ps at the fast corner (about 70 ps at the slow corner). The port register's clock to QN at the fast corner is about 30 to 45 ps. The data thus arrives 70 ps or more after the macro clock, at least 12 ps beyond the 58 ps needed, without chains of hold buffers (R11). Setup into a macro from its channel pays the lead but stays near 250 ps of the period, and the refill request path into the port registers gains it. All macro figures rest on a typical-only model and are estimates.
+
+Synthesis uses LVT cells with SLVT allowed, and SLVT must stay within the specification's limit of 25% of instances.
+
+Instance estimate and SORT_BLOCK
+--------------------------------
+
+The unit estimates add up to about 28,000 flops and 54,000 other cells, or about 82,000 instances at synthesis. Before any timing repair the flow adds about 11,000 more: scan hold buffers (about 7,000), the two clock trees (about 1,300), the ``scan_en`` and reset trees (about 1,300) and ties. Instances are counted without taps, fill and decap. That makes about 93,000 placed instances with ``SORT_BLOCK`` = 16, against a target of about 85,000. With ``SORT_BLOCK`` = 8 the network shrinks to 6 stages of 8 lanes, and the block has roughly a third fewer instances, about 62,000, at the same throughput.
+
+``SORT_BLOCK`` is set after the first placement to whichever of 16 and 8 gives the projected placed count nearer 85,000. The projection is the synthesized count plus the additions measured at that placement. On the estimates 16 stays, about 8,000 above the target against about 23,000 below it for 8. ``SORT_BLOCK`` = 8 would need a floorplan of its own, because its smaller outline narrows the legs below the width of a macro tier (see Outline).
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The outline is an L, a bounding box of about 344 by 313 um (1.1:1) whose northeast quarter (x above 172 um and y above 156 um) is left to the hash engine. It is sized at 62% utilization of the L, counting cells, taps and macros.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - item
+     - area
+   * - 28,000 flops as SDFHx1 (1.35 by 0.27 um)
+     - 10,200 um²
+   * - about 65,000 other cells and flow additions, and taps
+     - 6,200 um²
+   * - 24 macros (16.72 by 84 um)
+     - 33,700 um²
+   * - total
+     - 50,100 um²
+   * - L at 62%
+     - 80,800 um²
+
+Because the L is three quarters of its box, the box is about 107,800 um², or 344 by 313 um at 1.1:1. The notch takes 172 by 157 um and leaves 80,670 um² for the L, or 62.1%. With the macros taking 42% of the L, the cells fill only about 35% of the area left to them, which leaves room for the crossbar wiring, the grid and timing repair. The cell area is an estimate until the first full pass (R12).
+
+The notch carries a hard placement blockage and a routing blockage on every layer, with no grid and no pins.
+
+With ``SORT_BLOCK`` = 8 the cells take about a third less area, about 10,900 um², and the same rule gives an L of about 72,000 um² in a box of about 325 by 295 um. A leg of 163 um cannot hold a tier of eight macros (170 um, see below).
+
+Macro tiers and channels
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The macros stand upright (16.72 um wide and 84 um tall) in three tiers of eight, one tier for each chunk buffer. Tier A runs along the north edge of the west leg, tier B along the south edge of the west leg, and tier C along the south edge of the southeast leg. All signal pins of a macro are on one long edge in M4, with read data at one end, write data in the middle and the address, enables and clock at the other end. In each tier an end macro faces inward at each end and three back-to-back pairs stand between them. Each pin edge then faces one of four channels about 9 um wide, each shared by two macros. A tier is 8 x 16.72 + 4 x 9 = 170 um long, which fits the 172 um leg with 2 um to spare. Tier A is mirrored top to bottom so that the control end of every macro faces the logic.
+
+A channel holds the port registers (enable, write enable, 8 address bits and 97 data bits) and the read registers (97 bits) of its two macros, about 410 flops, together with the write muxes for the two fill ports and the merge write. As SDFH the flops take about 150 um² of the channel's 756 um² (9 by 84 um), which leaves room for the muxes and the clock buffers (estimate). The macros block only M1 to M4, and M5 to M7 above them are free for the grid and for signals.
+
+Logic
+~~~~~
+
+The logic fills a band across the west leg between tiers A and B (y from 84 to 229 um) and the upper part of the southeast leg (y from 84 to 156 um). Data flows from west to east. The trace pins sit on the west edge of the band with the key former and slot buffer behind them, and the network runs east through the west leg. The merger and crossbar sit at the inner corner of the L, the point nearest all three tiers, and the farthest channel of each tier is then about 270 um away (Manhattan), inside the 300 um that the crossbar and refill budgets assume. The continuity generator and row output sit south of the merger, near the row pins. The register interface and its synchronizers sit at the top of the band under tier A, next to the AHB pins.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 48 10 12 30
+
+   * - ports
+     - pins
+     - edge
+     - place
+   * - ``s_axis_trace_*``, ``core_clk``, ``core_rst_n``, ``scan_en``, ``scan_in``, ``scan_out``
+     - 326
+     - west
+     - middle of the logic band
+   * - ``m_axis_row_*``
+     - 259
+     - south
+     - M5 above tiers B and C, near their junction
+   * - ``ahb_*``, ``irq``, ``fabric_clk``, ``fabric_rst_n``
+     - 89
+     - north
+     - M5 above tier A, west leg
+
+At every fourth track (0.192 um on M4 or M5) the west pins need about 63 um of the band's 145 um, the row pins about 50 um and the north pins about 17 um. No edge is crowded. Every port is registered next to its pin, and no port reaches another port through logic.
+
+Power grid
+~~~~~~~~~~
+
+M1 and M2 rails run along every row. The logic has a sparse M5 ladder (at most 10% of M5 tracks), and a mesh of M6 (horizontal) and M7 (vertical) straps covers the whole L, macros included. M5 straps tie each macro's M4 supply stripes to the mesh. The supply pins are the M7 straps.
+
+A wide strap blocks each track on which a minimum wire (0.032 um) would come within the wide-wire spacing of 0.072 um. The blocked band is the strap width plus 2 x (0.072 + 0.016) = 0.176 um, which on the 0.064 um pitch of M6 and M7 is 11.25 tracks for a 0.544 um M7 strap and 7.25 tracks for a 0.288 um M6 strap.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 16 16 16 14 12
+
+   * - layer
+     - strap width
+     - pair pitch
+     - tracks per pitch
+     - blocked per pair
+     - share
+     - limit
+   * - M7
+     - 0.544 um
+     - 6.4 um
+     - 100
+     - 22.5
+     - 22%
+     - 30%
+   * - M6
+     - 0.288 um
+     - 5.4 um
+     - 84.4
+     - 14.5
+     - 17%
+     - 20%
+
+M6 has the smaller margin, 3 points, and any strap added later on M6 must come out of it. Both shares are measured on the routed block.
+
+Static drop must stay within 3% of the typical-corner supply on each rail, which is 21 mV of 0.7 V on VDD and on VSS. The analysis adds 5 mW for every accessed macro. Because each buffer takes each role in the workload run, all 24 macros count, 120 mW or 171 mA in all, which is 7.1 mA per macro and 57 mA per tier. Over one macro about 2.6 VDD straps of M7 cross about 15.5 of M6. Some 40 via stacks share its 7.1 mA at under 0.2 mA each, and the mesh above the macros takes a small part of the budget. Most of it is left to the rails in the logic and their connections to the ladder, which are sized once the workload activity gives the first cell power. The analysis feeds the M7 straps along their length as block pins. The 3% is therefore the share of the block itself, and the drop in the accelerator's grid down to those straps comes on top of it.
+
+Clock trees
+~~~~~~~~~~~
+
+The core clock enters on the west edge, and its tree root sits at the centre of the band. It drives about 27,000 flops and the 24 macros, with the port registers of each channel on a late leaf (see Timing budget). The fabric clock enters on the north edge and clocks only the register interface and its side of the crossings, a few hundred flops under tier A.
+
+Status
+------
+
+The RTL is not frozen yet, and the outline will be fixed at RTL freeze from the first full pass.
