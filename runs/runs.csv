@@ -1,0 +1,3 @@
+run,stage,sort_block,cells,cells_without_buffers_and_ties,flops,clock_gates,slvt_percent,area_um2,wns_ps,tns_ps,hold_ps,overflow,drc,record
+synth_01,synthesis,16,87665,87387,29858,391,3.5,47404,0,0,,,,synth_01.rst
+synth_01_sb8,synthesis,8,55524,55289,20136,350,2.9,42491,0,0,,,,synth_01.rst
