@@ -109,6 +109,7 @@ module mts_continuity (
     end
   end
 
-  assign row_data = {row_flags, row_limbs, 31'd0, row_record};
+  // Back to the trace record layout
+  assign row_data = {row_flags, row_limbs, 31'd0, row_record[96:64], row_record[31:0], row_record[61:32], row_record[63:62]};
 
 endmodule
