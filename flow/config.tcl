@@ -1,0 +1,91 @@
+# Layout settings of cavern_mts, by stage
+
+# Inputs and results
+set design cavern_mts
+set root [file normalize [file join [file dirname [info script]] ..]]
+
+proc setting {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
+set platform_dir [file normalize [setting PLATFORM_DIR $root/build/platform/asap7_m7]]
+set netlist      [file normalize [setting NETLIST $root/build/cavern_mts/synth.v]]
+set sdc_file     [file normalize [setting SDC_FILE $root/constraints/func.sdc]]
+set layout_dir   [file normalize [setting LAYOUT_DIR $root/build/cavern_mts/layout]]
+set report_dir   $layout_dir/reports
+set threads 4
+
+# Libraries
+set site asap7sc7p5t
+set site_width 0.054
+set vt_flavors {L SL}
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set macro_master fakeram_256x128
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* SDFL*}
+set signal_layers M2-M7
+set clock_layers M4-M7
+set top_layer M7
+
+# Outline
+# The width is set by two tiers of eight macros side by side. The height sets
+# the band of logic between tiers A and B, and gives 62% of the L at RTL freeze.
+set die_width  343.98
+set die_height 312.93
+set notch_x 172.0
+set notch_y 156.2
+
+# Macros
+set macro_width 16.72
+set macro_height 84.0
+set macros_per_tier 8
+set macro_halo 1.0
+set channel_reach 8.0
+set channel_cells {ce_q we_q addr_q wdata_q u_port_gate}
+set tiers {
+  A {buffer 0 x0 0.0    edge north}
+  B {buffer 1 x0 0.0    edge south}
+  C {buffer 2 x0 171.99 edge south}
+}
+set tier_width 171.99
+
+# Taps
+set tap_master TAPCELL_ASAP7_75t_L
+set tap_distance 25
+
+# Pins: the span along the west edge, and the start along the others, in um
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+set pin_groups {
+  west  {{92 221} {s_axis_trace_* core_clk core_rst_n scan_*}}
+  south {147      {m_axis_row_*}}
+  north {70       {ahb_* irq fabric_clk fabric_rst_n}}
+}
+
+# Power grid
+set rail_width 0.018
+set ladder_m5 {width 0.12 spacing 0.072 pitch 6.48 offset 1.0}
+set macro_m5  {width 0.12 spacing 0.072 pitch 2.16 offset 0.8}
+set mesh_m6   {width 0.288 spacing 0.096 pitch 5.4 offset 1.0}
+set mesh_m7   {width 0.544 spacing 0.096 pitch 6.4 offset 1.6}
+set stacked_cut_pitch 0.08
+set grid_track_limits {M5 0.10 M6 0.20 M7 0.30}
+
+# Scan
+set scan_chains 16
+set fabric_chain 15
+set scan_swap {
+  DFFHQNx1 SDFHx1
+  DFFHQNx2 SDFHx2
+  DFFHQNx3 SDFHx3
+}
+set sync_first_stage stage1
+set sync_second_stage stage2
+set scan_stripe 5.4
+
+# Placement
+set place_density 0.68
+set utilization_target 0.62
+set utilization_tolerance 0.04

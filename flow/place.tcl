@@ -1,0 +1,28 @@
+# Placement: global placement, design and timing repair, detailed placement
+set previous_stage 4_scan
+source [file join [file dirname [info script]] setup.tcl]
+
+# Global placement
+# The scan chains were stitched on the first placement, so this one goes on
+# from it and keeps each chain local.
+global_placement -incremental -timing_driven -routability_driven -density $place_density
+
+# Repair
+estimate_parasitics -placement
+repair_design
+repair_timing -setup
+
+# Detailed placement
+detailed_placement
+improve_placement
+check_placement
+global_connect
+
+# Results
+write_db $layout_dir/5_place.odb
+write_def $layout_dir/5_place.def
+write_verilog $layout_dir/5_place.v
+
+# Reports
+estimate_parasitics -placement
+source [file join [file dirname [info script]] report_placed.tcl]
