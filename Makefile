@@ -1,0 +1,35 @@
+# Cavern-MTS build: synthesis, layout, testbench and sign-off
+SHELL := /bin/bash
+.DEFAULT_GOAL := all
+
+# Sources whose content did not change keep their old dates
+KEEP_DATES := $(shell python3 flow/keep_dates.py)
+
+include flow/flow.mk
+include flow/layout.mk
+include tb/bench.mk
+include tools/sim.mk
+
+SIGNOFF_CONFIG := signoff/cavern_mts.toml
+
+.PHONY: all ci signoff early checks
+
+all: place check_floorplan grid_tracks picture
+
+# Own checks on the placed design
+checks: check_floorplan grid_tracks
+
+# Constraints and taps on the placed design
+early: $(LAYOUT_DIR)/5_place.def
+	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/5_place.def
+
+# The landing checks
+ci:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+	$(MAKE) model
+	$(MAKE) place checks
+	$(MAKE) early
+
+# Full rebuild and sign-off
+signoff: all
+	signoff run $(SIGNOFF_CONFIG)
