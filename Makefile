@@ -9,6 +9,7 @@ include flow/flow.mk
 include flow/layout.mk
 include tb/bench.mk
 include tools/sim.mk
+include tb/scan.mk
 
 SIGNOFF_CONFIG := signoff/cavern_mts.toml
 
@@ -17,7 +18,7 @@ SIGNOFF_CONFIG := signoff/cavern_mts.toml
 all: place check_floorplan grid_tracks picture
 
 # Own checks on the placed design
-checks: check_floorplan grid_tracks
+checks: check_floorplan grid_tracks scan_sim
 
 # Constraints and taps on the placed design
 early: $(LAYOUT_DIR)/5_place.def
