@@ -1,0 +1,38 @@
+# Clock tree, routing, ECO and finishing stages on the place-and-route tool
+
+HANDOFF_DIR ?= $(BUILD_DIR)/handoff
+FINAL_DEF   ?= $(BUILD_DIR)/final.def
+LATE_SHARED := $(LAYOUT_SHARED) flow/corners.tcl
+
+export HANDOFF_DIR FINAL_DEF
+
+$(LAYOUT_DIR)/6_cts.odb: $(LAYOUT_DIR)/5_place.odb flow/cts.tcl $(LATE_SHARED)
+	$(call layout_stage,flow/cts.tcl,6_cts)
+	grep -v '^macro' $(LAYOUT_DIR)/reports/6_cts_summary.txt
+
+$(LAYOUT_DIR)/7_route.odb: $(LAYOUT_DIR)/6_cts.odb flow/route.tcl $(LATE_SHARED)
+	$(call layout_stage,flow/route.tcl,7_route)
+	cat $(LAYOUT_DIR)/reports/7_route_summary.txt
+
+$(LAYOUT_DIR)/8_eco.odb: $(LAYOUT_DIR)/7_route.odb flow/eco.tcl $(LATE_SHARED)
+	$(call layout_stage,flow/eco.tcl,8_eco)
+	cat $(LAYOUT_DIR)/reports/8_eco_summary.txt
+
+$(LAYOUT_DIR)/9_final.odb: $(LAYOUT_DIR)/8_eco.odb flow/finish.tcl $(LATE_SHARED)
+	$(call layout_stage,flow/finish.tcl,9_final)
+	cat $(LAYOUT_DIR)/reports/9_final_summary.txt
+
+$(FINAL_DEF) $(addprefix $(HANDOFF_DIR)/$(DESIGN).,v spef sdc lef): $(LAYOUT_DIR)/9_final.odb
+	@test -f $@
+
+# One session for each corner's timing view
+$(HANDOFF_DIR)/$(DESIGN)_%.lib: export VIEW_CORNER = $*
+$(HANDOFF_DIR)/$(DESIGN)_%.lib: $(LAYOUT_DIR)/9_final.odb flow/views.tcl $(LATE_SHARED)
+	$(call layout_stage,flow/views.tcl,views_$*)
+
+.PHONY: cts route eco finish views
+cts: $(LAYOUT_DIR)/6_cts.odb
+route: $(LAYOUT_DIR)/7_route.odb
+eco: $(LAYOUT_DIR)/8_eco.odb
+finish: $(LAYOUT_DIR)/9_final.odb
+views: $(HANDOFF_DIR)/$(DESIGN)_slow.lib $(HANDOFF_DIR)/$(DESIGN)_fast.lib
