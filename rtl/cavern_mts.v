@@ -60,6 +60,10 @@ module cavern_mts #(
     core_rst <= ~core_rst_pin_sync;
   end
 
+  // The stream handshakes fall at the edge where the reset takes hold, one edge
+  // ahead of the logic behind them
+  wire core_port_rst = ~core_rst_pin_sync;
+
   wire fabric_rst_pin_sync;
   wire fabric_front_rst;
   reg  fabric_rst;
@@ -188,6 +192,7 @@ module cavern_mts #(
   ) u_trace_in (
     .clk                 (core_clk),
     .rst                 (core_rst),
+    .port_rst            (core_port_rst),
     .scan_en             (scan_en),
     .s_axis_trace_tvalid (s_axis_trace_tvalid),
     .s_axis_trace_tready (s_axis_trace_tready),
@@ -372,6 +377,7 @@ module cavern_mts #(
   mts_row_out u_row_out (
     .clk               (core_clk),
     .rst               (core_rst),
+    .port_rst          (core_port_rst),
     .scan_en           (scan_en),
     .row_valid         (row_valid),
     .row_data          (row_data),

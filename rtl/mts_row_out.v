@@ -5,6 +5,7 @@
 module mts_row_out (
   input  wire         clk,
   input  wire         rst,
+  input  wire         port_rst,
   input  wire         scan_en,
   input  wire         row_valid,
   input  wire [163:0] row_data,
@@ -110,6 +111,9 @@ module mts_row_out (
       m_axis_row_tvalid <= 1'b0;
       m_axis_row_tlast <= 1'b0;
       skid_valid <= 1'b0;
+    end else if (port_rst) begin
+      // tvalid drops on the early reset, in the same edge as the reset takes hold
+      m_axis_row_tvalid <= 1'b0;
     end else if (out_load) begin
       m_axis_row_tvalid <= skid_valid | pop;
       if (skid_valid | pop)

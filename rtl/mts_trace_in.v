@@ -9,6 +9,7 @@ module mts_trace_in #(
 ) (
   input  wire                                          clk,
   input  wire                                          rst,
+  input  wire                                          port_rst,
   input  wire                                          scan_en,
 
   input  wire                                          s_axis_trace_tvalid,
@@ -107,13 +108,19 @@ module mts_trace_in #(
       queue_count <= 2'd0;
       write_ptr <= 1'b0;
       read_ptr <= 1'b0;
-      s_axis_trace_tready <= 1'b0;
     end else begin
       queue_count <= queue_next;
       write_ptr <= write_ptr ^ accept;
       read_ptr <= read_ptr ^ pop;
-      s_axis_trace_tready <= cfg_valid && !queue_next[1];
     end
+  end
+
+  // tready drops on the early reset, in the same edge as the reset takes hold
+  always @(posedge clk) begin
+    if (rst || port_rst)
+      s_axis_trace_tready <= 1'b0;
+    else
+      s_axis_trace_tready <= cfg_valid && !queue_next[1];
   end
 
   // Chunk bounds and beat errors as accepted
