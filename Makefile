@@ -7,6 +7,7 @@ KEEP_DATES := $(shell python3 flow/keep_dates.py)
 
 include flow/flow.mk
 include flow/layout.mk
+include flow/route.mk
 include tb/bench.mk
 include tools/sim.mk
 include tb/scan.mk
@@ -15,7 +16,7 @@ SIGNOFF_CONFIG := signoff/cavern_mts.toml
 
 .PHONY: all ci signoff early checks
 
-all: place check_floorplan grid_tracks picture
+all: handoff checks check_layers picture
 
 # Own checks on the placed design
 checks: check_floorplan grid_tracks scan_sim

@@ -67,7 +67,7 @@ Every row stays open until the test or run in its last column has passed.
    * - R11
      - The early macro clock was planned at the slow corner (50 ps). At the fast corner that is about 30 ps, short of the 58 ps that hold needs there.
      - medium
-     - The port registers hang on a late leaf, at least 40 ps behind each macro clock pin at the fast corner.
+     - Each macro clock pin is built early, at least 40 ps ahead of its port registers at the fast corner (the first route measured 47 to 59 ps).
      - run record of fast-corner hold at the macro pins after the clock tree, with the hold buffer count
    * - R12
      - The first outline, 336 by 306 um, came out at about 65% once flops were counted as SDFH with real cell areas.

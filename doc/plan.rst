@@ -326,7 +326,7 @@ At the slow corner (SS, 0.63 V, 100 C) a fanout-of-4 inverter takes about 24 ps.
 
 The tree node is the tightest core path and must close in one cycle for the merge to sustain one record per cycle. On the register side the 2.0 ns period leaves about 0.9 ns for each AHB path after its 1.0 ns external budget, which the small register logic meets easily.
 
-The macro model needs 50 ps of hold on each input. With 8 ps of hold uncertainty a macro input must arrive 58 ps after the macro's clock. Hold binds at the fast corner, where a clock lead planned at the slow corner shrinks (50 ps at the slow corner is about 30 ps at the fast one). We put the port registers of each channel on a late leaf of the clock tree, where each macro's clock pin leads the registers that drive it by at least 40 ps at the fast corner (about 70 ps at the slow corner). The port register's clock to QN at the fast corner is about 30 to 45 ps. The data thus arrives 70 ps or more after the macro clock, at least 12 ps beyond the 58 ps needed, without chains of hold buffers (R11). Setup into a macro from its channel pays the lead but stays near 250 ps of the period, and the refill request path into the port registers gains it. All macro figures rest on a typical-only model and are estimates.
+The macro model needs 50 ps of hold on each input. With 8 ps of hold uncertainty a macro input must arrive 58 ps after the macro's clock. Hold binds at the fast corner, where a clock lead planned at the slow corner shrinks (50 ps at the slow corner is about 30 ps at the fast one). We build each macro's clock pin early, so that it leads the port registers that drive it by at least 40 ps at the fast corner (about 70 ps at the slow corner). The tree builder is given a latency of -100 ps on each macro clock pin and turns it into skew. Making the port registers late instead, as first planned, left more hold misses (4,800 ends against 3,500) and cost 63 ps of setup in the first clock tree run. The port register's clock to QN at the fast corner is about 30 to 45 ps. The data thus arrives 70 ps or more after the macro clock, at least 12 ps beyond the 58 ps needed, without chains of hold buffers (R11). Setup into a macro from its channel pays the lead but stays near 250 ps of the period, and the refill request path into the port registers gains it. All macro figures rest on a typical-only model and are estimates.
 
 Synthesis uses LVT cells with SLVT allowed, and SLVT must stay within the specification's limit of 25% of instances.
 
@@ -446,7 +446,7 @@ Static drop must stay within 3% of the typical-corner supply on each rail, which
 Clock trees
 ~~~~~~~~~~~
 
-The core clock enters on the west edge, and its tree root sits at the centre of the band. It drives about 27,000 flops and the 24 macros, with the port registers of each channel on a late leaf (see Timing budget). The fabric clock enters on the north edge and clocks only the register interface and its side of the crossings, a few hundred flops under tier A.
+The core clock enters on the west edge, and its tree root sits at the centre of the band. It drives about 27,000 flops and the 24 macros, with each macro's clock pin built early against its port registers (see Timing budget). The fabric clock enters on the north edge and clocks only the register interface and its side of the crossings, a few hundred flops under tier A.
 
 Status
 ------

@@ -44,10 +44,13 @@ set macros_per_tier 8
 set macro_halo 1.0
 set channel_reach 8.0
 set channel_cells {ce_q we_q addr_q wdata_q u_port_gate}
+# Tier C starts where the last macro of tier B ends, so the two stand back to
+# back. A gap narrower than the M4 spacing between their obstructions breaks
+# the rule (20 nm at 171.99 did).
 set tiers {
   A {buffer 0 x0 0.0    edge north}
   B {buffer 1 x0 0.0    edge south}
-  C {buffer 2 x0 171.99 edge south}
+  C {buffer 2 x0 171.97 edge south}
 }
 set tier_width 171.99
 

@@ -7,6 +7,11 @@ source [file join [file dirname [info script]] setup.tcl]
 # from it and keeps each chain local.
 global_placement -incremental -timing_driven -routability_driven -density $place_density
 
+# Port buffers
+# Every port that switches gets a buffer of its own next to its pin, which
+# also takes the wire to the first register off the outside driver.
+buffer_ports -inputs -outputs
+
 # Repair
 estimate_parasitics -placement
 repair_design
