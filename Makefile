@@ -11,6 +11,7 @@ include flow/route.mk
 include tb/bench.mk
 include tools/sim.mk
 include tb/scan.mk
+include tools/equiv.mk
 
 SIGNOFF_CONFIG := signoff/cavern_mts.toml
 

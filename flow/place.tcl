@@ -7,10 +7,12 @@ source [file join [file dirname [info script]] setup.tcl]
 # from it and keeps each chain local.
 global_placement -incremental -timing_driven -routability_driven -density $place_density
 
-# Port buffers
-# Every port that switches gets a buffer of its own next to its pin, which
-# also takes the wire to the first register off the outside driver.
-buffer_ports -inputs -outputs
+# Input buffers
+# Every input gets a buffer of its own next to its pin, which also takes the
+# wire to its loads off the outside driver. Outputs come straight from their
+# registers: buffers for the 258 row outputs would crowd the top of tier C,
+# where the row wires come up over the macros, and overflowed there.
+buffer_ports -inputs
 
 # Repair
 estimate_parasitics -placement
