@@ -51,11 +51,22 @@
       "tb/cavern_mts_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
-    ]
+      "+test=workload",
+      "+test=random +seed=3",
+      "+test=errors",
+      "+test=registers",
+      "+test=reset_core",
+      "+test=reset_fabric",
+      "+test=reset_handshake",
+      "+test=reset_both +seed=5",
+      "+test=cases"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/interface.rst",
   "model": "model/mts_model.py",

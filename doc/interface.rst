@@ -193,7 +193,7 @@ Sorted rows never show bit [162] unless a record was corrupted inside the block.
 Chunk rate
 ----------
 
-A chunk's time runs from the later of two cycles, the one in which its last record is accepted and the one in which the previous chunk's last row is accepted, to the cycle in which its own last row is accepted, with ``m_axis_row_tready`` held high. A chunk of 2,048 records takes at most 6,400 ``core_clk`` cycles. Up to two full chunks and one partial chunk are held in the block at a time. While three chunks are held, the input register still takes up to two beats of the next chunk, and ``tready`` then stays low until a chunk buffer is free.
+A chunk's time runs from the later of two cycles, the one in which its last record is accepted and the one in which the previous chunk's last row is accepted, to the cycle in which its own last row is accepted, with ``m_axis_row_tready`` held high. A chunk of 2,048 records takes at most 6,400 ``core_clk`` cycles. The block has three chunk buffers, so up to two full chunks and one partial chunk are held at a time. A chunk frees its buffer when its last record enters the row pipeline, which holds at most 16 rows. While all three buffers are held, the input register still takes up to two beats of the next chunk, and ``tready`` then stays low until a buffer is free.
 
 Registers
 ---------
