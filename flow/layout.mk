@@ -27,3 +27,4 @@ $(LAYOUT_DIR)/cavern_mts.png: $(LAYOUT_DIR)/5_place.def flow/picture.tcl
 	  > $(LAYOUT_DIR)/logs/picture.log 2>&1
 
 include tools/layout.mk
+
