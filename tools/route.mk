@@ -36,3 +36,9 @@ route: $(LAYOUT_DIR)/7_route.odb
 eco: $(LAYOUT_DIR)/8_eco.odb
 finish: $(LAYOUT_DIR)/9_final.odb
 views: $(HANDOFF_DIR)/$(DESIGN)_slow.lib $(HANDOFF_DIR)/$(DESIGN)_fast.lib
+
+# Landing check of the finished layout
+.PHONY: check_final
+check_final: $(LAYOUT_DIR)/9_final.odb flow/check_final.tcl
+	$(LAYOUT_RUN) flow/check_final.tcl > $(LAYOUT_DIR)/logs/check_final.log 2>&1; status=$$?; \
+	grep -E '^check_final' $(LAYOUT_DIR)/logs/check_final.log; exit $$status
