@@ -1313,6 +1313,7 @@ module cavern_mts_tb;
   // Run 1: steady stream of full chunks, then short chunks each followed by a full one
   task automatic test_workload();
     int lengths[] = '{2048, 2048, 2048, 300, 2048, 17, 2048, 1, 2048};
+    bit [127:0] scan[$];
     start_with_reset();
     sink_ready_pct = 100;
     source_valid_pct = 100;
@@ -1320,9 +1321,17 @@ module cavern_mts_tb;
       trace_written[i] = 1'b0;
     foreach (lengths[i])
       send_trace_chunk(lengths[i]);
+
+    // Sequential scans up and down. Every merge group then drains its ways
+    // one after another, so each way's refill loop must run at full rate.
+    send_ascending(2048, 32'h0001_0000);
+    for (int i = 0; i < 2048; i++)
+      scan.push_front(make_record(32'h0002_0000 + 32'(4 * i), 32'(i + 1), 32'(i), 1'b1));
+    send_records(scan);
+
     wait_idle(60000);
     check_settled();
-    expect_equal("full chunks measured", full_chunks_measured, 6);
+    expect_equal("full chunks measured", full_chunks_measured, 8);
     $display("workload: largest first-to-last row span of a full chunk %0d cycles", max_row_span);
     $display("FIGURE chunk_cycles %0d", max_full_chunk_cycles);
   endtask
@@ -1472,16 +1481,18 @@ module cavern_mts_tb;
     set_config(config_word(1, 0, 700));
     send_random_chunk(1025, 0, 0, 0);
 
-    // CONFIG written while a chunk is accepted applies from the next chunk
+    // CONFIG written while a chunk is accepted applies from the next chunk.
+    // The new index lies behind the records accepted so far, so a change
+    // taken inside the chunk would show in its rows.
     set_config(config_word(1, 0, 3));
     send_random_chunk(1500, 0, 0, 0);
     while (!chunk_open)
       @(posedge fabric_clk);
     wait_fabric(40);
-    reg_write(ADDR_CONFIG, config_word(1, 1, 4));
+    reg_write(ADDR_CONFIG, config_word(1, 1, 1400));
     wait_idle();
     wait_config_settled();
-    send_random_chunk(40, 0, 0, 0);
+    send_random_chunk(1450, 0, 0, 0);
     set_config(0);
     send_random_chunk(40, 0, 0, 0);
     wait_quiet();
@@ -1903,6 +1914,15 @@ module cavern_mts_tb;
     wait_fabric(4);
     reg_expect(ADDR_CONFIG, 0);
     send_random_chunk(500, 0, 0, 0);
+
+    // After a fabric reset alone the core runs the default configuration again
+    set_config(config_word(1, 1, 3));
+    send_random_chunk(20, 0, 0, 0);
+    wait_idle();
+    fabric_reset_pulse(6);
+    wait_fabric(RESET_EDGES + 1);
+    wait_config_settled();
+    send_random_chunk(20, 0, 0, 0);
     check_settled();
   endtask
 
