@@ -257,7 +257,7 @@ The core reports its error events, its counters and ``CORE_BUSY`` to the registe
 Resets
 ------
 
-Both reset pins are asynchronous and active low. Each is synchronized in its own clock domain and needs its clock running. A reset takes hold at the third rising edge of its clock after the pin falls and ends at the third rising edge after the pin rises. The cycles between the pin rising and the reset ending are the reset's tail.
+Both reset pins are asynchronous and active low. Each is synchronized in its own clock domain and needs its clock running. A reset takes hold at the third rising edge of its clock after the pin falls, where the stream handshakes (``s_axis_trace_tready`` and ``m_axis_row_tvalid``) fall, and the rest of the domain's registers take their reset values at the fourth. It ends at the third rising edge after the pin rises. The cycles between the pin rising and the reset ending are the reset's tail.
 
 .. list-table::
    :header-rows: 1
