@@ -373,7 +373,7 @@ Macro tiers and channels
 
 The macros stand upright (16.72 um wide and 84 um tall) in three tiers of eight, one tier for each chunk buffer. Tier A runs along the north edge of the west leg, tier B along the south edge of the west leg, and tier C along the south edge of the southeast leg. All signal pins of a macro are on one long edge in M4, with read data at one end, write data in the middle and the address, enables and clock at the other end. In each tier an end macro faces inward at each end and three back-to-back pairs stand between them. Each pin edge then faces one of four channels about 9 um wide, each shared by two macros. A tier is 8 x 16.72 + 4 x 9 = 170 um long, which fits the 172 um leg with 2 um to spare. Tier A is mirrored top to bottom so that the control end of every macro faces the logic.
 
-A channel holds the port registers (enable, write enable, 8 address bits and 97 data bits) and the read registers (97 bits) of its two macros, about 410 flops, together with the write muxes for the two fill ports and the merge write. As SDFH the flops take about 150 um² of the channel's 756 um² (9 by 84 um), which leaves room for the muxes and the clock buffers (estimate). The macros block only M1 to M4, and M5 to M7 above them are free for the grid and for signals.
+A channel holds the port registers (enable, write enable, 8 address bits and 97 data bits) of its two macros, about 210 flops, together with the write muxes for the two fill ports and the merge write. A region 8 um deep at the channel's mouth keeps them there. The read registers (97 bits a macro) were first planned in the channel too, but there the crossbar paths from them to the ways' prefetch entries missed by up to 281 ps at the first placement, so the placer puts them near the crossbar instead (run place_01). The macro drives its outputs at a fixed 218 ps from a typical-only model, so this choice rests on an estimate. The macros block only M1 to M4, and M5 to M7 above them are free for the grid and for signals.
 
 Logic
 ~~~~~
