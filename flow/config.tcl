@@ -54,6 +54,9 @@ set tiers {
 }
 set tier_width 171.99
 
+# Output buffer where a port shares its net with logic
+set port_buffer_cell BUFx2_ASAP7_75t_L
+
 # Taps
 set tap_master TAPCELL_ASAP7_75t_L
 set tap_distance 25

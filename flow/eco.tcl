@@ -26,8 +26,9 @@ foreach net [$block getNets] {
 # Only the ends under the hold margin are repaired. On extracted wires
 # thousands of ends sit just above it, and padding those too took 4,100
 # buffers for two misses. Sign-off read scan paths up to 3 ps worse than this
-# extraction, hence the margin of 5 ps (1,400 buffers).
-set eco_hold_margin 5
+# extraction, and with a margin of 5 ps one scan path still missed hold there
+# by 0.5 ps (run route_01), hence 8 ps.
+set eco_hold_margin 8
 global_route -start_incremental
 repair_design_rules
 repair_timing -setup

@@ -14,6 +14,17 @@ global_placement -incremental -timing_driven -routability_driven -density $place
 # where the row wires come up over the macros, and overflowed there.
 buffer_ports -inputs
 
+# Outputs that share their net with logic
+# The last flop of a scan chain can also feed logic (scan_out[3] and [9]), so
+# such an output gets a buffer that drives the port alone.
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] eq "OUTPUT" && $net ne "NULL" && [llength [$net getITerms]] > 1} {
+    insert_buffer -buffer_cell $port_buffer_cell -load_pins [get_ports [$bterm getName]] \
+      -buffer_name port_buffer -net_name port_net
+  }
+}
+
 # Repair
 estimate_parasitics -placement
 repair_design
