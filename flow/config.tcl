@@ -64,9 +64,14 @@ set tap_distance 25
 # Pins: the span along the west edge, and the start along the others, in um
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
+
+# Pins on the north and south edges stand on every fourth M5 track, the rows
+# on every eighth. At every fourth the 258 row wires came up over tiers B and C
+# in 50 um and overflowed M2 where they meet the logic at the tiers' top edge.
+set pin_track_step {north 4 south 8}
 set pin_groups {
   west  {{92 221} {s_axis_trace_* core_clk core_rst_n scan_*}}
-  south {147      {m_axis_row_*}}
+  south {172      {m_axis_row_*}}
   north {70       {ahb_* irq fabric_clk fabric_rst_n}}
 }
 

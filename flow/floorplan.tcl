@@ -145,8 +145,8 @@ tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_
 # Pins
 # Trace input, clocks of the core and scan sit in the band between tiers A
 # and B on the west edge. The row and register pins lie over tiers B, C and A
-# on M5, which the macros leave free, so they are set one by one on every
-# fourth M5 track from the given start.
+# on M5, which the macros leave free, so they are set one by one from the
+# given start, a few M5 tracks apart.
 proc port_names {patterns} {
   set names {}
   foreach pattern $patterns {
@@ -157,10 +157,10 @@ proc port_names {patterns} {
   return [lsort -dictionary $names]
 }
 
-proc place_edge_pins {names layer start y} {
+proc place_edge_pins {names layer start y step} {
   set tech_layer [[ord::get_db_tech] findLayer $layer]
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  set pitch [expr {4 * [$tech_layer getPitch] / double($dbu)}]
+  set pitch [expr {$step * [$tech_layer getPitch] / double($dbu)}]
   set offset [expr {[$tech_layer getOffset] / double($dbu)}]
   set x [expr {$offset + ceil(($start - $offset) / $pitch) * $pitch}]
   foreach name $names {
@@ -173,9 +173,9 @@ set west_pins [port_names [lindex [dict get $pin_groups west] 1]]
 set_io_pin_constraint -pin_names $west_pins \
   -region "left:[join [lindex [dict get $pin_groups west] 0] -]"
 place_edge_pins [port_names [lindex [dict get $pin_groups south] 1]] $pin_layer_vertical \
-  [lindex [dict get $pin_groups south] 0] 0
+  [lindex [dict get $pin_groups south] 0] 0 [dict get $pin_track_step south]
 place_edge_pins [port_names [lindex [dict get $pin_groups north] 1]] $pin_layer_vertical \
-  [lindex [dict get $pin_groups north] 0] $die_height
+  [lindex [dict get $pin_groups north] 0] $die_height [dict get $pin_track_step north]
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
 
 # Results
