@@ -398,13 +398,13 @@ Pins
    * - ``m_axis_row_*``
      - 259
      - south
-     - M5 above tiers B and C, near their junction
+     - M5 above tier C, from the junction with tier B
    * - ``ahb_*``, ``irq``, ``fabric_clk``, ``fabric_rst_n``
      - 89
      - north
      - M5 above tier A, west leg
 
-At every fourth track (0.192 um on M4 or M5) the west pins need about 63 um of the band's 145 um, the row pins about 50 um and the north pins about 17 um. No edge is crowded. Every port is registered next to its pin, and no port reaches another port through logic.
+At every fourth track (0.192 um on M4 or M5) the west pins need about 63 um of the band's 145 um and the north pins about 17 um. The row pins stand on every eighth track and need about 100 um, because at every fourth their wires overflowed M2 where they meet the logic at the top edge of the tiers (run route_01). Every port is registered next to its pin, and no port reaches another port through logic.
 
 Power grid
 ~~~~~~~~~~
