@@ -26,11 +26,11 @@ checks: check_floorplan grid_tracks scan_sim
 early: $(LAYOUT_DIR)/5_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/5_place.def
 
-# The landing checks: testbench and mutants, reference model, the flow at full
+# The landing checks: testbench, coverage and mutants, reference model, the flow at full
 # size through routing and the GDS with the own checks, equivalence of the last
 # netlist, and constraints and taps on the placed design
 ci:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
 	$(MAKE) model xcheck
 	$(MAKE) all
 	$(MAKE) check_final

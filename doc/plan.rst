@@ -451,4 +451,29 @@ The core clock enters on the west edge, and its tree root sits at the centre of 
 Status
 ------
 
-The RTL is not frozen yet, and the outline will be fixed at RTL freeze from the first full pass.
+The RTL was frozen at commit ``df03353``, after the first full pass to GDS (run route_01). The outline is fixed from that pass's measured areas.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - item
+     - measured
+   * - cells and taps after the scan swap (flops as SDFH)
+     - 16,882 um²
+   * - 24 macros
+     - 33,708 um²
+   * - bounding box
+     - 343.98 by 312.93 um (107,642 um², 1.10:1)
+   * - notch (x above 172.0 um, y above 156.2 um)
+     - 26,955 um²
+   * - west leg, 172.0 by 312.93 um
+     - 53,824 um²
+   * - south-east leg, 171.98 by 156.2 um
+     - 26,863 um²
+   * - L
+     - 80,687 um²
+   * - cells, taps and macros over the L
+     - 62.7%
+
+The measured cell and tap area is 3% above the 16,400 um² that sized the outline, so the L is 0.7 points denser than the 62% target. Exactly 62% would need an L of 81,600 um², a box about 0.6% larger in area. We keep the box, because the macro tiers fill the legs and the routed block meets timing and routes clean at this density. After placement, repair and the clock tree the cells and taps take 17,658 um² (63.7%).
