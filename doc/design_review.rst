@@ -114,3 +114,8 @@ Every row stays open until the test or run in its last column has passed.
      - high
      - End-of-run markers, merged in pairs at each node, so that the root emits one marker per group. The cost is one cycle per group, 19 cycles on a full chunk (estimate).
      - ``chunk_cycles`` from bench run ``workload``
+
+Status
+------
+
+The bench rows are closed by the nine testbench runs, which pass on the frozen RTL in sign-off runs 1 and 2: R1, R2, R10 (random), R3 (reset_handshake), R4 and R5 (reset_core), R6 (reset_core and reset_fabric), R8 and R20 (workload, ``chunk_cycles`` 6,224 against 6,400), R15, R18 and R19 (errors) and R17 (reset_fabric). R7 is closed for ``SORT_BLOCK`` = 16 by the workload run; its floorplan half does not arise, because 16 was kept. R9 rests on an observation: the workload run prints a first-to-last row span of 2,047 cycles for every full chunk, which is one row per cycle, but the bench does not enforce it. The run rows are closed by their records: R11 by route_01 (every macro clock leads its port registers by 46 to 59 ps at the fast corner), R12 by place_01 (62.7% of the L, see Cavern-MTS plan, section Status), R13 by synth_01 and place_01, R14 by place_01 (placed WNS +64 ps), and R16 by the scan shift simulation, which takes each chain's polarity from its length.
