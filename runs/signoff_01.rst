@@ -33,17 +33,20 @@ Lines from the passing checks:
 Causes and fixes
 ----------------
 
-*Mutants.* Five of the 30 drawn mutants survived. One of them (the way's
-direct head load stuck off, so every arriving record took one more cycle)
-costs throughput but no data. Our workload used random keys, where a way
-seldom runs dry. We added sequential scans up and down to the workload run,
-which drain each merge group one way at a time: with that mutant a chunk
-takes 7,327 cycles and the run fails, and the design keeps 6,224. The other
-four change a clock gate's timing by half a cycle on a register written once
-a block, a busy term that only covers one cycle, a reset value of a valid bit
-that is overwritten before it is read, and a bit of a start position that is
-always zero. We found no test for them that does not depend on the
-implementation's timing.
+*Mutants.* Five of the 30 drawn mutants survived. One of them (the direct
+head load of way 4 stuck off, so every record arriving at an empty way 4 takes
+one more cycle) costs throughput but no data. Our workload used random keys,
+where a way seldom runs dry, so we added sequential scans up and down to the
+workload run, which drain each merge group one way at a time. With the same
+fault in all eight ways a chunk then takes 7,327 cycles and the run fails (a
+scratch copy of the RTL, not the drawn mutant). The drawn mutant slows way 4
+alone, which costs about 90 cycles a chunk, and the chunk stays inside 6,400
+cycles, so it still survives in run 2. The other four change a clock gate's
+timing by half a cycle on a register written once a block, a busy term that
+only covers one cycle, a reset value of a valid bit that is overwritten before
+it is read, and a bit of a start position that is always zero. We found no
+test at the ports for any of the five that the interface supports, and the
+miss stays listed.
 
 *Port buffers.* The last flop of two scan chains also feeds logic, so
 ``scan_out[3]`` and ``scan_out[9]`` shared a net with logic. Placement now
