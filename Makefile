@@ -37,6 +37,7 @@ ci:
 	$(MAKE) layout-equiv LAYOUT_EQUIV_NETLIST=$(HANDOFF_DIR)/$(DESIGN).v
 	$(MAKE) early
 
-# Full rebuild and sign-off
+# Full rebuild, the own checks and sign-off
 signoff: all
+	$(MAKE) check_final xcheck model
 	signoff run $(SIGNOFF_CONFIG)
