@@ -12,43 +12,44 @@ slow corner.
 ![Routed block](doc/images/cavern_mts_routed.png)
 
 **Status: not signed off.** The RTL is frozen at commit `df03353`. Every stage
-runs at full size to GDS in about ten minutes, and the first whole sign-off run
-passed 25 checks and failed four (mutants, one hold end by 0.5 ps, two scan
-outputs without a buffer, and the missing record file). The fixes are in the
-flow and the testbench, and the second whole run is recorded in
-`runs/signoff_02.rst` with what it left open. What is still open stands in
-`signoff/pending`. The instance count (105,555 placed) is well above the
-specification's "about 85,000", because the bitonic network alone is about
-37,000 cells at `SORT_BLOCK` = 16 (runs/place_01.rst).
+runs at full size to GDS in about ten minutes. The second whole sign-off run,
+from a clean checkout of commit `d71ae75`, passed 26 checks and failed one:
+the mutant bar (83.3% of 30 caught, against 85%). That miss, the instance count
+(114,247 against the specification's "about 85,000", since the bitonic network
+alone is about 37,000 cells at `SORT_BLOCK` = 16) and the utilization of the L
+(62.7% against 62%) stand in `signoff/pending`.
 
 ## Targets and measured results
 
-Figures from the first whole sign-off run (runs/signoff_01.rst, layout of
-commit `42b34d8`) unless the row names another run. Own checks are the
-project's scripts named in the last column.
+Figures from the second whole sign-off run (runs/signoff_02.rst, clean
+checkout of commit `d71ae75`, layout of run route_02) unless the row names
+another run. Own checks are the project's scripts named in the last column.
 
 | target (block implementation specification) | limit | measured | from |
 |---|---|---|---|
-| core_clk at SS, 0.63 V, 100 C | 714 ps, setup slack ≥ 0 | +46.9 ps | sign-off slack |
+| core_clk at SS, 0.63 V, 100 C | 714 ps, setup slack ≥ 0 | +17.3 ps | sign-off slack |
 | fabric_clk | 2.0 ns | met (slack > 500 ps) | sign-off slack |
-| hold, every mode and corner | ≥ 0 | −0.5 ps at one scan end (FF) | sign-off slack |
+| hold, every mode and corner | ≥ 0 | +2.7 ps | sign-off slack |
 | uncertainty, port budgets, derates | 21/60/8 ps, 290/320 ps, 1.0 ns | as specified | sign-off sdc (21 of 21) |
 | modes | func and shift | both timed at SS, TT, FF | sign-off corners |
 | full scan, 16 chains | every chain shifts | 15 × ~1,977 + 209 flops, pass | `make scan_sim` |
 | clock gating | throughout | 391 clock gates | synthesis, runs/synth_01.rst |
-| SLVT share of instances | ≤ 25% | 4.9% | `make check_final` (route_01) |
+| SLVT share of instances | ≤ 25% | 5.8% | `make check_final` (route_02) |
 | outline, L at 1.1:1 with notch | 62% of the L | 343.98 × 312.93 µm, 62.7% | `make check_floorplan` |
 | pin edges | trace west, rows south, AHB and irq north | pass | `make check_floorplan` |
 | layers | M1 to M7, no shape above M7 in the GDS | pass | sign-off routing, `make check_layers` |
 | grid share of tracks | M7 ≤ 30%, M6 ≤ 20% | 21.1%, 15.5% | `make grid_tracks` |
-| static IR drop, 5 mW a macro | ≤ 3% a rail | VDD 0.62%, VSS 0.72% | sign-off ir |
+| static IR drop, 5 mW a macro | ≤ 3% a rail | VDD 0.63%, VSS 0.66% | sign-off ir |
 | chunk rate | ≤ 6,400 cycles | 6,224 | sign-off goals (workload run) |
-| instances | about 85,000 | 105,555 | sign-off placement |
+| instances | about 85,000 | 114,247 | sign-off placement |
 | SRAM macros | 24 | 24 | sign-off macros |
 | DRC, LVS | no class beyond a stock block's | pass | sign-off drc, lvs |
 | coverage | 90% lines and branches | 100%, 100% | sign-off coverage |
 | mutants | 85% all, 70% control | 83.3%, 90% | sign-off mutants |
 | power on the workload run | | 234 mW (214 mW macros) | sign-off power |
+
+The IR figure feeds the M7 straps along their length, so it is the block's own
+share, and every path through an SRAM rests on its typical-only timing view.
 
 ## Documents
 
