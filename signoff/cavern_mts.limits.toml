@@ -68,3 +68,12 @@ output_ns = [0.0, 1.0]
 [[goal]]
 figure = "bench_chunk_cycles"
 max = 6400
+
+# Outline fixed at RTL freeze: 62% utilization of the L, whose bounding box is
+# four times its notched quarter. Cells and taps after the scan swap
+# (16,882 um2) and 24 macros (33,708 um2) give an L of 81,596 um2 and a box of
+# 108,795 um2. The bounds are 62.5% and 61.5%.
+[[goal]]
+figure = "die_area_um2"
+min = 107900
+max = 109700
