@@ -100,10 +100,11 @@ module cavern_mts #(
   wire        writer_busy;
   wire        merger_busy;
   wire        seq_busy;
+  wire        continuity_busy;
   wire        row_busy;
   wire        core_busy;
 
-  assign core_busy = trace_busy | writer_busy | merger_busy | seq_busy | row_busy;
+  assign core_busy = trace_busy | writer_busy | merger_busy | seq_busy | continuity_busy | row_busy;
 
   // Buffer allocation
   wire        fill_ready;
@@ -371,7 +372,8 @@ module cavern_mts #(
     .row_last  (row_last),
     .err_ts    (err_ts),
     .err_addr  (err_addr),
-    .err_read  (err_read)
+    .err_read  (err_read),
+    .busy      (continuity_busy)
   );
 
   mts_row_out u_row_out (

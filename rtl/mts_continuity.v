@@ -16,7 +16,8 @@ module mts_continuity (
   output reg          row_last,
   output reg          err_ts,
   output reg          err_addr,
-  output reg          err_read
+  output reg          err_read,
+  output wire         busy
 );
 
   wire        stage1_clk;
@@ -108,6 +109,8 @@ module mts_continuity (
       err_read <= stage1_valid & read_flag;
     end
   end
+
+  assign busy = stage1_valid | row_valid;
 
   // Back to the trace record layout
   assign row_data = {row_flags, row_limbs, 31'd0, row_record[96:64], row_record[31:0], row_record[61:32], row_record[63:62]};
