@@ -25,17 +25,20 @@ set vt_flavors {L SL}
 set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 set macro_master fakeram_256x128
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* SDFL*}
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set signal_layers M2-M7
 set clock_layers M4-M7
 set top_layer M7
 
 # Outline
 # The width is set by two tiers of eight macros side by side. The height sets
-# the band of logic between tiers A and B, and gives 62% of the L at RTL freeze.
-set die_width  343.98
-set die_height 312.93
-set notch_x 172.0
-set notch_y 156.2
+# the band of logic between tiers A and B, and gives 62% of the L at RTL freeze
+# (box 108,751 um2, 1.10:1). The width is a whole number of sites and the
+# height of rows.
+set die_width  346.032
+set die_height 314.28
+set notch_x 173.016
+set notch_y 157.28
 
 # Macros
 set macro_width 16.72
@@ -46,13 +49,13 @@ set channel_reach 8.0
 set channel_cells {ce_q we_q addr_q wdata_q u_port_gate}
 # Tier C starts where the last macro of tier B ends, so the two stand back to
 # back. A gap narrower than the M4 spacing between their obstructions breaks
-# the rule (20 nm at 171.99 did).
+# the rule (20 nm did, with tiers of 171.99 um).
 set tiers {
   A {buffer 0 x0 0.0    edge north}
   B {buffer 1 x0 0.0    edge south}
-  C {buffer 2 x0 171.97 edge south}
+  C {buffer 2 x0 172.996 edge south}
 }
-set tier_width 171.99
+set tier_width 173.0
 
 # Output buffer where a port shares its net with logic
 set port_buffer_cell BUFx2_ASAP7_75t_L
@@ -71,7 +74,7 @@ set pin_layer_vertical M5
 set pin_track_step {north 4 south 8}
 set pin_groups {
   west  {{92 221} {s_axis_trace_* core_clk core_rst_n scan_*}}
-  south {172      {m_axis_row_*}}
+  south {173      {m_axis_row_*}}
   north {70       {ahb_* irq fabric_clk fabric_rst_n}}
 }
 
@@ -99,4 +102,4 @@ set scan_stripe 5.4
 # Placement
 set place_density 0.68
 set utilization_target 0.62
-set utilization_tolerance 0.04
+set utilization_tolerance 0.005

@@ -14,7 +14,7 @@ define layout_check
 endef
 
 .PHONY: check_floorplan grid_tracks picture
-check_floorplan: $(LAYOUT_DIR)/5_place.def
+check_floorplan: $(LAYOUT_DIR)/5_place.def $(LAYOUT_DIR)/4_scan.def
 	$(call layout_check,CHECK_DEF,flow/check_floorplan.tcl,check_floorplan)
 
 grid_tracks: $(LAYOUT_DIR)/3_pdn.def
