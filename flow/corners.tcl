@@ -52,6 +52,19 @@ proc report_design_rules {file} {
   return $count
 }
 
+# Hold repair
+# The delay cells are barred with the other weak cells, but an end that needs
+# much delay takes one of them in place of a string of buffers. Returns the
+# number of cells added.
+proc repair_hold {margin} {
+  set block [ord::get_db_block]
+  set before [llength [$block getInsts]]
+  unset_dont_use $::hold_cells
+  repair_timing -hold -hold_margin $margin -hold_missed_only
+  set_dont_use $::hold_cells
+  return [expr {[llength [$block getInsts]] - $before}]
+}
+
 # Port budgets follow the tree, so once it stands the SDC is read again
 proc read_constraints_with_tree {} {
   set ::clock_tree_built 1

@@ -156,9 +156,7 @@ estimate_parasitics -placement
 set cts_hold_margin 2
 repair_design_rules
 repair_timing -setup
-set instances_before_hold [llength [$block getInsts]]
-repair_timing -hold -hold_margin $cts_hold_margin -hold_missed_only
-set hold_buffers [expr {[llength [$block getInsts]] - $instances_before_hold}]
+set hold_buffers [repair_hold $cts_hold_margin]
 
 detailed_placement
 check_placement

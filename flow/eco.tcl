@@ -32,9 +32,7 @@ set eco_hold_margin 8
 global_route -start_incremental
 repair_design_rules
 repair_timing -setup
-set instances_before_hold [llength [$block getInsts]]
-repair_timing -hold -hold_margin $eco_hold_margin -hold_missed_only
-set hold_buffers [expr {[llength [$block getInsts]] - $instances_before_hold}]
+set hold_buffers [repair_hold $eco_hold_margin]
 
 # Legalizing
 # Cells that the repair left alone are locked, so that only new and resized

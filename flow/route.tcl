@@ -30,9 +30,7 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design_rules
 repair_timing -setup
-set instances_before_hold [llength [$block getInsts]]
-repair_timing -hold -hold_margin $route_hold_margin -hold_missed_only
-set hold_buffers [expr {[llength [$block getInsts]] - $instances_before_hold}]
+set hold_buffers [repair_hold $route_hold_margin]
 detailed_placement
 clear_congestion
 global_route -end_incremental -congestion_report_file $report_dir/7_congestion_repaired.rpt

@@ -1,4 +1,4 @@
-# Scan: swap flops for SDFH, first global placement, stitch chains by location
+# Scan: swap flops for SDFH, first global placement, stitch chains by clock gate and location
 set previous_stage 3_pdn
 source [file join [file dirname [info script]] setup.tcl]
 
@@ -98,9 +98,23 @@ proc clock_port {flop} {
   return ""
 }
 
+# Clock gate above a flop, or the root
+proc clock_gate_of {flop} {
+  set driver [[[$flop findITerm CLK] getNet] getFirstOutput]
+  if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+    return [[$driver getInst] getName]
+  }
+  return root
+}
+
 # Chain order
-# Flops are ordered along horizontal stripes, west to east and back, and the
-# core flops are cut into equal runs. A synchronizer's first stage always
+# A chain runs through the flops of one clock gate before it moves to the
+# next, so that nearly every link joins two flops on the same branch of the
+# tree. Ordered by location alone, most links crossed from one gated branch
+# to another, and the skew between branches took some 6,000 hold buffers on
+# the direct QN to SI wires (run route_03). The gates are visited along
+# horizontal stripes by the centre of their flops, west to east and back, and
+# the flops of a gate in the same way. A synchronizer's first stage always
 # shifts straight into its second stage, which is never the last in a chain.
 set stripe [expr {round($scan_stripe * $dbu)}]
 set units(core_clk) {}
@@ -117,6 +131,9 @@ foreach flop $scan_flops {
     dict set second_stages [$second getName] ""
   }
 }
+set gate_x {}
+set gate_y {}
+set gate_count {}
 foreach flop $scan_flops {
   set name [$flop getName]
   set members [list $flop]
@@ -130,15 +147,38 @@ foreach flop $scan_flops {
   if {$domain ni {core_clk fabric_clk}} {
     error "flop $name is clocked from '$domain'"
   }
+  set gate "$domain/[clock_gate_of $flop]"
   lassign [$flop getLocation] x y
   set row [expr {$y / $stripe}]
   set key [expr {$row % 2 == 0 ? $x : -$x}]
-  lappend units($domain) [list $row $key $members]
+  lappend units($domain) [list $gate $row $key $members]
+  dict incr gate_count $gate
+  dict set gate_x $gate [expr {([dict exists $gate_x $gate] ? [dict get $gate_x $gate] : 0) + $x}]
+  dict set gate_y $gate [expr {([dict exists $gate_y $gate] ? [dict get $gate_y $gate] : 0) + $y}]
+}
+set gate_rank {}
+set gate_keys {}
+dict for {gate count} $gate_count {
+  set x [expr {[dict get $gate_x $gate] / $count}]
+  set y [expr {[dict get $gate_y $gate] / $count}]
+  set row [expr {$y / $stripe}]
+  lappend gate_keys [list $gate $row [expr {$row % 2 == 0 ? $x : -$x}]]
+}
+set rank 0
+foreach entry [lsort -integer -index 1 [lsort -integer -index 2 $gate_keys]] {
+  dict set gate_rank [lindex $entry 0] $rank
+  incr rank
 }
 foreach domain {core_clk fabric_clk} {
-  set units($domain) [lsort -integer -index 1 $units($domain)]
-  set units($domain) [lsort -integer -index 0 $units($domain)]
+  set ranked {}
+  foreach unit $units($domain) {
+    lappend ranked [list [dict get $gate_rank [lindex $unit 0]] {*}[lrange $unit 1 end]]
+  }
+  set ranked [lsort -integer -index 2 $ranked]
+  set ranked [lsort -integer -index 1 $ranked]
+  set units($domain) [lsort -integer -index 0 $ranked]
 }
+puts "clock gates along the chains: [dict size $gate_count]"
 
 # Stitch
 proc stitch_chain {index flops} {
@@ -178,7 +218,7 @@ set chain 0
 set flops {}
 set report [open $report_dir/scan_chains.txt w]
 foreach unit $units(core_clk) {
-  lappend flops {*}[lindex $unit 2]
+  lappend flops {*}[lindex $unit 3]
   if {[llength $flops] >= $per_chain && $chain < $core_chains - 1} {
     puts $report "chain $chain core_clk [stitch_chain $chain $flops]"
     incr chain
@@ -188,7 +228,7 @@ foreach unit $units(core_clk) {
 puts $report "chain $chain core_clk [stitch_chain $chain $flops]"
 set flops {}
 foreach unit $units(fabric_clk) {
-  lappend flops {*}[lindex $unit 2]
+  lappend flops {*}[lindex $unit 3]
 }
 puts $report "chain $fabric_chain fabric_clk [stitch_chain $fabric_chain $flops]"
 close $report
