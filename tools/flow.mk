@@ -43,3 +43,11 @@ synth-equiv: $(SYNTH_NETLIST)
 	  echo "log_file: 'eqcheck.log'"; } > $(SYNTH_EQUIV_DIR)/job.yaml
 	cd $$(cd $(SYNTH_EQUIV_DIR) && pwd -P) && eqcheck --config job.yaml > run.log 2>&1; \
 	  status=$$?; grep -h 'Verdict' $(SYNTH_EQUIV_DIR)/run.log; exit $$status
+
+# Cell count by unit, from a build that keeps the hierarchy (for the plan)
+.PHONY: unit-counts
+unit-counts: $(SYNTH_SOURCES) $(SDC_FILES) tools/synth.tcl $(PLATFORM_STAMP)
+	mkdir -p $(BUILD_DIR)/synth_units
+	SYNTH_BY_UNIT=1 SYNTH_DIR=$(BUILD_DIR)/synth_units SYNTH_NETLIST=$(BUILD_DIR)/synth_units/units.v \
+	  gatesyn tools/synth.tcl > $(BUILD_DIR)/synth_units/synth.log 2>&1 || { tail -30 $(BUILD_DIR)/synth_units/synth.log; exit 1; }
+	grep -E '^(=== |  *[0-9]+ +[0-9.]+ cells)' $(BUILD_DIR)/synth_units/cell_usage_by_unit.txt

@@ -47,6 +47,14 @@ if {[info exists env(SORT_BLOCK)] && $env(SORT_BLOCK) ne ""} {
   lappend parameters -parameter SORT_BLOCK=$env(SORT_BLOCK)
 }
 read_rtl -top $top {*}$parameters {*}$env(SYNTH_SOURCES)
+
+# Count by unit
+# A second build that keeps every module, for the unit breakdown of the plan
+# only; its netlist is not used.
+set by_unit [expr {[info exists env(SYNTH_BY_UNIT)] && $env(SYNTH_BY_UNIT) ne ""}]
+if {$by_unit} {
+  set_keep_hierarchy -all
+}
 read_sdc -read_dir /opt/signoff $env(SYNTH_SDC)
 
 # Port budgets count from the mean clock arrival at the registers, so ports
@@ -64,6 +72,9 @@ report_self_check > $out_dir/self_check.txt
 report_estimate -path_count 4 > $out_dir/estimate.txt
 report_checks -path_count 20 > $out_dir/paths.txt
 report_cell_usage -flat > $out_dir/cell_usage.txt
+if {$by_unit} {
+  report_cell_usage > $out_dir/cell_usage_by_unit.txt
+}
 report_check_types > $out_dir/electrical.txt
 
 # Counts
