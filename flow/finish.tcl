@@ -27,12 +27,29 @@ file copy -force $layout_dir/9_final.def $final_def
 write_verilog -remove_cells {FILLER* TAPCELL*} $handoff_dir/$design.v
 
 # Parasitics
+# The kit has one set of RC rules, so this extraction serves every corner.
+# The hand-off gets a copy of it under each corner's name.
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $handoff_dir/$design.spef
-read_spef $handoff_dir/$design.spef
+write_spef $layout_dir/9_final.spef
+read_spef $layout_dir/9_final.spef
 
 # Constraints
-write_sdc -map_hpins $handoff_dir/$design.sdc
+# write_sdc names the library of each driving cell, which is the slow
+# corner's. The name is dropped so that the file also reads at the other
+# corners, where the cell is found in whichever library is loaded.
+proc write_mode_sdc {mode} {
+  set file $::handoff_dir/${::design}_$mode.sdc
+  write_sdc -map_hpins $file
+  set channel [open $file]
+  set text [read $channel]
+  close $channel
+  regsub -all -line {^(set_driving_cell) -library \S+} $text {\1} text
+  set channel [open $file w]
+  puts -nonewline $channel $text
+  close $channel
+}
+
+write_mode_sdc func
 
 # Reports
 set summary [open $report_dir/9_final_summary.txt w]
@@ -69,13 +86,30 @@ dict for {kind count} $counts {
 close $summary
 
 # Abstract
-# The notch carries obstructions on every layer to keep our own cells and
-# wires out. They are dropped here (the database is already written), so
-# that the abstract leaves the notch free for the block placed in it.
-foreach obstruction [$block getObstructions] {
-  set box [$obstruction getBBox]
-  if {[$box xMin] >= round($notch_x * $dbu) && [$box yMin] >= round($notch_y * $dbu)} {
-    odb::dbObstruction_destroy $obstruction
-  }
+# Every layer in use is blocked over the L. The writer blocks the bounding
+# box, notch included, so its obstructions are replaced by the two legs of the
+# L, and the notch stays free on every layer for the block placed in it.
+set lef_file $handoff_dir/$design.lef
+write_abstract_lef -bloat_occupied_layers $lef_file
+set channel [open $lef_file]
+set text [read $channel]
+close $channel
+if {![regexp {\n  OBS\n(.*?)\n  END\n} $text -> obstructions]} {
+  error "no obstructions in $lef_file"
 }
-write_abstract_lef $handoff_dir/$design.lef
+set legs [format "     RECT  0 0 %.3f %.3f ;\n     RECT  %.3f 0 %.3f %.3f ;" \
+  $notch_x $die_height $notch_x $die_width $notch_y]
+set blocked {}
+foreach {line layer} [regexp -all -inline -line {^\s*LAYER (\S+) ;} $obstructions] {
+  lappend blocked "    LAYER $layer ;\n$legs"
+}
+set text [string map [list $obstructions [join $blocked "\n"]] $text]
+set channel [open $lef_file w]
+puts -nonewline $channel $text
+close $channel
+
+# Scan shift constraints
+# Switching the mode drops the functional constraints, so this comes last.
+set_mode shift
+read_sdc [setting SHIFT_SDC $root/constraints/shift.sdc]
+write_mode_sdc shift

@@ -1,9 +1,11 @@
-# GDS of the finished block and the layer check, on the open tools
+# GDS of the finished block, the layer check and the hand-off, on the open tools
 
 FINAL_GDS  := $(BUILD_DIR)/final.gds
 CELL_GDS   := $(foreach flavor,L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds)
 KIT_LYT    := $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
+KIT_TECH   := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
 TOP_LAYER  := M7
+VIEW_CORNERS := slow typical fast
 
 include tools/route.mk
 
@@ -15,11 +17,43 @@ $(FINAL_GDS): $(FINAL_DEF) flow/merge_gds.py
 	  || { tail -20 $(LAYOUT_DIR)/logs/gds.log; exit 1; }
 	tail -1 $(LAYOUT_DIR)/logs/gds.log
 
-.PHONY: gds check_layers handoff
+.PHONY: gds check_layers handoff handoff_checks check_abstract check_layer_restriction
 gds: $(FINAL_GDS)
 
 check_layers: $(FINAL_GDS) flow/check_layers.py
 	python3 flow/check_layers.py $(FINAL_GDS) $(KIT_LYT) $(TOP_LAYER)
 
-handoff: $(FINAL_GDS) views $(addprefix $(HANDOFF_DIR)/$(DESIGN).,v spef sdc lef)
-	cp $(FINAL_GDS) $(HANDOFF_DIR)/$(DESIGN).gds
+# Hand-off
+HANDOFF_FILES := $(addprefix $(HANDOFF_DIR)/,$(DESIGN).gds $(DESIGN).lef $(DESIGN).v \
+  $(DESIGN)_func.sdc $(DESIGN)_shift.sdc restrict_layers.tcl README.rst) \
+  $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_DIR)/$(DESIGN)_$(corner).lib $(HANDOFF_DIR)/$(DESIGN)_$(corner).spef)
+
+$(HANDOFF_DIR)/$(DESIGN).gds: $(FINAL_GDS)
+	cp $< $@
+
+$(HANDOFF_DIR)/$(DESIGN)_%.spef: $(LAYOUT_DIR)/9_final.spef
+	cp $< $@
+
+$(HANDOFF_DIR)/restrict_layers.tcl: flow/restrict_layers.tcl
+	cp $< $@
+
+$(HANDOFF_DIR)/README.rst: doc/handoff.rst
+	cp $< $@
+
+# Files of an earlier hand-off that are no longer part of it are removed.
+handoff: $(HANDOFF_FILES)
+	find $(HANDOFF_DIR) -maxdepth 1 -type f $(foreach file,$(HANDOFF_FILES),! -name '$(notdir $(file))') \
+	  -print -delete
+
+# Checks of the hand-off
+handoff_checks: check_abstract check_timing_model check_layer_restriction
+
+check_abstract: $(HANDOFF_DIR)/$(DESIGN).lef $(HANDOFF_DIR)/$(DESIGN).v $(FINAL_DEF) flow/check_abstract.py
+	python3 flow/check_abstract.py flow/config.tcl $(HANDOFF_DIR)/$(DESIGN).lef $(FINAL_DEF) \
+	  $(HANDOFF_DIR)/$(DESIGN).v $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+
+check_layer_restriction: $(PLATFORM_STAMP) $(FINAL_DEF) $(addprefix $(HANDOFF_DIR)/$(DESIGN),.lef .gds) \
+  flow/check_layer_restriction.py flow/check_layers.py
+	python3 flow/check_layer_restriction.py $(KIT_TECH) $(PLATFORM_DIR) $(TOP_LAYER) \
+	  $(FINAL_DEF) $(HANDOFF_DIR)/$(DESIGN).lef
+	python3 flow/check_layers.py $(HANDOFF_DIR)/$(DESIGN).gds $(KIT_LYT) $(TOP_LAYER)

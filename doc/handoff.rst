@@ -1,0 +1,153 @@
+Cavern-MTS hand-off
+===================
+
+Cavern-MTS is a hard block on ASAP7 with the metal stack cut to M7. Its outline is an L whose north-east quarter is left to the hash engine. ``make handoff`` writes the views below into ``build/cavern_mts/handoff``, and this note is copied there as ``README.rst``. Ports, outline and timing budgets are described in Cavern-MTS integration. Every file comes from the finished layout of the same run, and a new layout replaces them all.
+
+Files
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 18 56
+
+   * - file
+     - corner, mode
+     - content
+   * - ``cavern_mts.gds``
+     - 
+     - the finished layout merged with the layouts of the ASAP7 cells. The 24 ``fakeram_256x128`` are empty cells, because the kit has no layout for them
+   * - ``cavern_mts.lef``
+     - 
+     - abstract with the block's outline as ``SIZE``, the signal pins on M4 (west edge) and M5 (north and south edges), the supply pins on the M7 straps, and obstructions over the L on every layer in use
+   * - ``cavern_mts.v``
+     - 
+     - the routed netlist without fill and tap cells
+   * - ``cavern_mts_slow.lib``
+     - SS, 0.63 V, 100 C, ``func``
+     - timing model of the routed block
+   * - ``cavern_mts_typical.lib``
+     - TT, 0.70 V, 25 C, ``func``
+     - timing model of the routed block
+   * - ``cavern_mts_fast.lib``
+     - FF, 0.77 V, 0 C, ``func``
+     - timing model of the routed block
+   * - ``cavern_mts_slow.spef``, ``cavern_mts_typical.spef``, ``cavern_mts_fast.spef``
+     - each corner
+     - parasitics of the routed netlist. The kit has one set of extraction rules, so the three files hold the same extraction
+   * - ``cavern_mts_func.sdc``
+     - ``func``
+     - the constraints as signed off, with propagated clocks
+   * - ``cavern_mts_shift.sdc``
+     - ``shift``
+     - the constraints as signed off, with propagated clocks
+   * - ``restrict_layers.tcl``
+     - 
+     - makes the platform with the stack cut to M7 (see Layer restriction)
+
+Constraints
+-----------
+
+Each SDC is written by the layout tool after routing, with the clock trees in place, from the project's constraints of that mode. It needs no other file and no variable of the flow. It reads at every corner with the netlist and the kit's cells, because the driving cells name no library. Port budgets count from the mean clock arrival at the registers. The SDC gives each such budget against one register clock pin (``-reference_pin``) whose arrival lies nearest that mean at the slow and the fast corner, so the pins named belong to this netlist.
+
+Timing models
+-------------
+
+Each view is written in a session of its own, with only its corner's cells loaded, from the ``func`` constraints without their driving cells. The top level adds its own drivers. The views carry the block's clock trees and its derates (5% on cells and nets, 10% on the SRAM macros), so a top level that derates its cells should leave the block's instance out. The tool leaves the derates out of the clock-to-output arcs, and ``flow/views.tcl`` scales those arcs by the late and early derates afterwards. It also gives each header its corner's process, voltage and temperature, which the tool writes as 0.70 V and 25 C at every corner.
+
+The bounds on the reset pins are not in the views. ``core_rst_n`` and ``fabric_rst_n`` are bounded by 714 ps and 2 ns without clock latency, while the views give each an ordinary setup arc against its clock. There is no ``shift`` view, so the top level times the scan ports in ``shift`` from the netlist, the SPEF and ``cavern_mts_shift.sdc``.
+
+``make check_timing_model`` compares every port of each view with the routed netlist and its SPEF, timed by the same tool with every port delay counted from the clock's edge at the port. For each edge at the port it compares the worst setup and hold slack of every input and the late and early slack of every output, within these limits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 18 52
+
+   * - ports
+     - view may give more slack by
+     - view may give less slack by
+     - reason
+   * - inputs
+     - 0.5 ps
+     - 10 ps
+     - both sides propagate the input through its net, so they agree to the rounding of the tables. Less slack in the view hides no fault at the top level
+   * - outputs
+     - 2 ps
+     - 2 ps
+     - the view puts the port net's capacitance on its driver as one load, and leaves out the wire's own delay and its effect on the slew
+
+The next table gives the largest differences for the layout of run route_01 (view minus routed slack).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - corner
+     - setup
+     - hold
+     - late output
+     - early output
+   * - slow
+     - -4.69 ps
+     - +0.01 ps
+     - +1.20 ps
+     - -1.20 ps
+   * - typical
+     - -2.68 ps
+     - +0.01 ps
+     - -0.57 ps
+     - -0.86 ps
+   * - fast
+     - -1.86 ps
+     - +0.01 ps
+     - -0.50 ps
+     - -0.71 ps
+
+Inputs agree to 0.01 ps, except ``s_axis_trace_tvalid``, whose setup the views give up to 4.69 ps worse than the routed netlist. We have not found why. Outputs agree to 1.2 ps, because every port is registered next to its pin and the port nets are short. Before the clock-to-output arcs were scaled, the views gave every output 10 to 28 ps too much slack at the slow corner and 6 to 17 ps at the fast corner.
+
+Estimates
+---------
+
+The SRAM macro has a typical view only, and the slow and fast corners use it with a 10% derate. These parts of the hand-off therefore rest on that view and are estimates:
+
+- every path into and out of a macro when the block is timed at the slow or fast corner from the netlist, the SPEF and either SDC
+- the minimum period of ``core_clk`` in ``cavern_mts_slow.lib`` and ``cavern_mts_fast.lib`` whenever the block's worst internal path runs through a macro. In route_01 it did at the fast corner (478.5 ps, from a read into ``rdata_q``) and did not at the slow corner
+- hold at the macro inputs at the fast corner, which rests on the macro's 50 ps of input hold
+
+No port arc of the views passes through a macro, because every port is registered next to its pin. The typical view and the GDS do not depend on the estimate, but the GDS has no layout inside the macros.
+
+Layer restriction
+-----------------
+
+``restrict_layers.tcl`` copies the ASAP7 platform of OpenROAD-flow-scripts without the layers above M7 (V7, M8, V8, M9, V9 and Pad), so that the top level routes on the same stack. It removes them from the technology LEF, the track and RC settings and the KLayout technology, and it stops unless M1 to M7 remain. It runs in ``tclsh``::
+
+    tclsh restrict_layers.tcl $FLOW_HOME/platforms/asap7 build/platform/asap7_m7
+
+The copy is made beside the target and replaces it only once it has passed, and the file ``SOURCE`` in the copy names the removed layers. The flow reads the copy's LEF, Liberty, cell layouts, track and RC settings, extraction rules and KLayout technology. The copy's layer colours, DRC deck and LibreLane settings still name the upper layers, and no step of the flow reads them.
+
+Checks
+------
+
+``make handoff_checks`` runs three checks on the hand-off. Each was seen to fail on a hand-edited copy of its input, as listed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 26 12
+
+   * - target
+     - checks
+     - seen to fail on
+     - time
+   * - ``check_abstract``
+     - ``SIZE`` against the outline, obstructions over the whole L on M1 to M7, nothing inside the notch on any layer, each signal pin on its edge and layer and each port with a pin, the supply pins equal to the M7 straps of the routed DEF, no layer above M7
+     - a copy of the LEF with six edits, one for each check, and the earlier abstract, whose obstructions listed the block's shapes one by one and left 2,300 to 29,800 um² of the L open on each layer
+     - 1.3 s
+   * - ``check_timing_model``
+     - each view against the routed netlist, as above, each view's header against its corner's cells, and each SDC read at each corner
+     - a copy of the slow view with one setup value 5 ps lower and 0.70 V in its header, the earlier views without the scaling of their clock-to-output arcs, and the earlier SDC, whose driving cells named the slow library
+     - 10 s
+   * - ``check_layer_restriction``
+     - the platform's routing layers and every file of the platform that the flow reads, the routed DEF, the LEF and the GDS, for any layer above M7
+     - a copy of the platform with V7 and M8 in the technology LEF and an RC value for M8, a copy of the DEF with one M8 strap, and a copy of the GDS with one M8 shape
+     - 18 s
+
+The times are for the layout of run route_01 on 4 threads. The standard cells' own layouts in the platform are checked only where the merged GDS uses them.
