@@ -22,12 +22,14 @@ $(LAYOUT_DIR)/9_final.odb: $(LAYOUT_DIR)/8_eco.odb flow/finish.tcl $(LATE_SHARED
 	$(call layout_stage,flow/finish.tcl,9_final)
 	cat $(LAYOUT_DIR)/reports/9_final_summary.txt
 
-$(FINAL_DEF) $(addprefix $(HANDOFF_DIR)/$(DESIGN).,v spef sdc lef): $(LAYOUT_DIR)/9_final.odb
+$(FINAL_DEF) $(LAYOUT_DIR)/9_final.spef $(addprefix $(HANDOFF_DIR)/$(DESIGN),.v .lef _func.sdc _shift.sdc): \
+  $(LAYOUT_DIR)/9_final.odb
 	@test -f $@
 
 # One session for each corner's timing view
 $(HANDOFF_DIR)/$(DESIGN)_%.lib: export VIEW_CORNER = $*
-$(HANDOFF_DIR)/$(DESIGN)_%.lib: $(LAYOUT_DIR)/9_final.odb flow/views.tcl $(LATE_SHARED)
+$(HANDOFF_DIR)/$(DESIGN)_%.lib: $(LAYOUT_DIR)/9_final.odb $(HANDOFF_DIR)/$(DESIGN)_%.spef flow/views.tcl \
+  $(LAYOUT_SHARED)
 	$(call layout_stage,flow/views.tcl,views_$*)
 
 .PHONY: cts route eco finish views
@@ -35,10 +37,28 @@ cts: $(LAYOUT_DIR)/6_cts.odb
 route: $(LAYOUT_DIR)/7_route.odb
 eco: $(LAYOUT_DIR)/8_eco.odb
 finish: $(LAYOUT_DIR)/9_final.odb
-views: $(HANDOFF_DIR)/$(DESIGN)_slow.lib $(HANDOFF_DIR)/$(DESIGN)_fast.lib
+views: $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_DIR)/$(DESIGN)_$(corner).lib)
 
 # Landing check of the finished layout
 .PHONY: check_final
 check_final: $(LAYOUT_DIR)/9_final.odb flow/check_final.tcl
 	$(LAYOUT_RUN) flow/check_final.tcl > $(LAYOUT_DIR)/logs/check_final.log 2>&1; status=$$?; \
 	grep -E '^check_final' $(LAYOUT_DIR)/logs/check_final.log; exit $$status
+
+# Timing views against the routed netlist: a session for each side and corner
+MODEL_CHECK_DIR := $(BUILD_DIR)/model_check
+MODEL_CHECK_INPUTS := $(addprefix $(HANDOFF_DIR)/$(DESIGN),.v _func.sdc _shift.sdc) \
+  $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_DIR)/$(DESIGN)_$(corner).lib $(HANDOFF_DIR)/$(DESIGN)_$(corner).spef)
+
+.PHONY: check_timing_model
+check_timing_model: $(MODEL_CHECK_INPUTS) flow/check_timing_model.py flow/port_slacks.tcl
+	rm -rf $(MODEL_CHECK_DIR)
+	mkdir -p $(MODEL_CHECK_DIR)
+	for corner in $(VIEW_CORNERS); do \
+	  python3 flow/check_timing_model.py prepare $(HANDOFF_DIR) $$corner $(MODEL_CHECK_DIR) || exit 1; \
+	  for side in routed model; do \
+	    CHECK_SIDE=$$side CHECK_CORNER=$$corner CHECK_DIR=$(MODEL_CHECK_DIR) $(LAYOUT_RUN) flow/port_slacks.tcl \
+	      > $(MODEL_CHECK_DIR)/$${side}_$$corner.log 2>&1 || { tail -20 $(MODEL_CHECK_DIR)/$${side}_$$corner.log; exit 1; }; \
+	  done; \
+	done
+	python3 flow/check_timing_model.py compare $(HANDOFF_DIR) $(PLATFORM_DIR) $(MODEL_CHECK_DIR) $(VIEW_CORNERS)
