@@ -153,9 +153,19 @@ estimate_parasitics -placement
 read_constraints_with_tree
 estimate_parasitics -placement
 
+# Evening out
+# The builder balances gated branches against the free ones only coarsely.
+# The registers without a clock gate came some 28 ps before the median gated
+# branch, and the worst setup paths ran from a gated register into a free one
+# (run route_04). The tree is evened out to 20 ps before the repairs.
+repair_clock_tree -max_skew 20
+estimate_parasitics -placement
+
+# Setup repair aims 25 ps past zero, as after placement.
+set setup_margin 25
 set cts_hold_margin 2
 repair_design_rules
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 set hold_buffers [repair_hold $cts_hold_margin]
 
 detailed_placement

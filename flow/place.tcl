@@ -26,9 +26,13 @@ foreach bterm [$block getBTerms] {
 }
 
 # Repair
+# Setup repair aims 25 ps past zero. Between the clock tree and the ECO the
+# worst slack moved by up to 15 ps either way (runs route_03 and route_04),
+# and an aim of zero left +12.8 ps after the tree.
+set setup_margin 25
 estimate_parasitics -placement
 repair_design
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 
 # Detailed placement
 detailed_placement

@@ -1,6 +1,9 @@
-run,stage,sort_block,cells,cells_without_buffers_and_ties,flops,clock_gates,slvt_percent,area_um2,wns_ps,tns_ps,hold_ps,overflow,drc,record
-synth_01,synthesis,16,87665,87387,29858,391,3.5,47404,0,0,,,,synth_01.rst
-synth_01_sb8,synthesis,8,55524,55289,20136,350,2.9,42491,0,0,,,,synth_01.rst
-place_01,placement,16,96347,,29858,391,6.1,,64.0,0,,0 (trial route),,place_01.rst
-route_01,final (GDS),16,105555,,29858,391,4.9,,39.5,0,3.7,0,0,route_01.rst
-route_02,final (GDS),16,114247,,29858,391,5.8,,0.7,0,5.3,0,0,route_02.rst
+run,stage,sort_block,cells,cells_without_buffers_and_ties,flops,clock_gates,slvt_percent,area_um2,wns_ps,tns_ps,hold_ps,overflow,drc,record,insertion_slow_ps,insertion_fast_ps,skew_slow_ps,skew_fast_ps,hold_buffers_tree,hold_buffers_route,hold_buffers_eco
+synth_01,synthesis,16,87665,87387,29858,391,3.5,47404,0,0,,,,synth_01.rst,,,,,,,
+synth_01_sb8,synthesis,8,55524,55289,20136,350,2.9,42491,0,0,,,,synth_01.rst,,,,,,,
+place_01,placement,16,96347,,29858,391,6.1,,64.0,0,,0 (trial route),,place_01.rst,,,,,,,
+route_01,final (GDS),16,105555,,29858,391,4.9,,39.5,0,3.7,0,0,route_01.rst,317,,,,5957,847,1449
+route_02,final (GDS),16,114247,,29858,391,5.8,,0.7,0,5.3,0,0,route_02.rst,399.3,250.8,,,7557,4273,4630
+route_03,final (GDS),16,110839,,29858,391,,,12.9,0,7.8,0,0,route_03.rst,,,,,7650,1694,4189
+route_04,final (GDS),16,100153,,29858,391,,,28.0,0,6.7,0,0,route_03.rst,336.4,205.2,25.5,21.4,690,459,186
+route_05,final (GDS),16,99921,,29858,391,4.8,,46.2,0,5.1,0,0,route_03.rst,331.3,207.0,25.5,20.6,506,33,52
