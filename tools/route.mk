@@ -62,3 +62,16 @@ check_timing_model: $(MODEL_CHECK_INPUTS) flow/check_timing_model.py flow/port_s
 	  done; \
 	done
 	python3 flow/check_timing_model.py compare $(HANDOFF_DIR) $(PLATFORM_DIR) $(MODEL_CHECK_DIR) $(VIEW_CORNERS)
+
+# Clock tree and hold repair by path class, on the clock tree stage with its
+# hold buffers taken out, and the clock report of the routed block
+.PHONY: clock_classes clock_report
+clock_classes: $(LAYOUT_DIR)/6_cts.odb flow/clock_classes.tcl $(LATE_SHARED)
+	CLASS_STAGE=6_cts CLASS_STRIP=1 $(LAYOUT_RUN) flow/clock_classes.tcl > $(LAYOUT_DIR)/logs/clock_classes.log 2>&1 \
+	  || { tail -20 $(LAYOUT_DIR)/logs/clock_classes.log; exit 1; }
+	sed -n '1,/^gate /p' $(LAYOUT_DIR)/reports/6_cts_classes.txt
+
+clock_report: $(LAYOUT_DIR)/9_final.odb flow/clock_report.tcl $(LATE_SHARED)
+	$(LAYOUT_RUN) flow/clock_report.tcl > $(LAYOUT_DIR)/logs/clock_report.log 2>&1 \
+	  || { tail -20 $(LAYOUT_DIR)/logs/clock_report.log; exit 1; }
+	grep -E '^(func|shift|hold buffers|csv)' $(LAYOUT_DIR)/logs/clock_report.log
