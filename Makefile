@@ -15,9 +15,9 @@ include tools/equiv.mk
 
 SIGNOFF_CONFIG := signoff/cavern_mts.toml
 
-.PHONY: all ci signoff early checks
+.PHONY: all ci ci-signoff ci-model ci-flow signoff early checks
 
-all: handoff checks check_layers picture
+all: handoff handoff_checks checks check_layers picture
 
 # Own checks on the placed design
 checks: check_floorplan grid_tracks scan_sim
@@ -26,13 +26,22 @@ checks: check_floorplan grid_tracks scan_sim
 early: $(LAYOUT_DIR)/5_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/5_place.def
 
-# The landing checks: testbench, coverage and mutants, reference model, the flow at full
-# size through routing and the GDS with the own checks, equivalence of the last
-# netlist, and constraints and taps on the placed design
+# The landing checks, in three groups side by side: the sign-off command's
+# lock, design, testbench, coverage and mutant checks; the reference model and
+# the four-state check; and the flow at full size through routing and the GDS,
+# with the own checks, equivalence of the last netlist and constraints and taps
+# on the placed design. The picture and the timing views are left to make.
 ci:
+	$(MAKE) -j3 --output-sync=target ci-signoff ci-model ci-flow
+
+ci-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
+
+ci-model:
 	$(MAKE) model xcheck
-	$(MAKE) all
+
+ci-flow:
+	$(MAKE) checks check_layers check_abstract check_layer_restriction
 	$(MAKE) check_final
 	$(MAKE) layout-equiv LAYOUT_EQUIV_NETLIST=$(HANDOFF_DIR)/$(DESIGN).v
 	$(MAKE) early

@@ -40,6 +40,9 @@ for path in listed:
     else:
         updated[path] = [digest, os.stat(path).st_mtime_ns]
 
+# Parallel make calls each run this script, so the manifest is replaced whole.
 if os.path.isdir("build"):
-    with open(manifest_path, "w") as handle:
+    temporary = f"{manifest_path}.{os.getpid()}"
+    with open(temporary, "w") as handle:
         json.dump(updated, handle)
+    os.replace(temporary, manifest_path)
