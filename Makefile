@@ -14,6 +14,8 @@ include tb/scan.mk
 include tools/equiv.mk
 
 SIGNOFF_CONFIG := signoff/cavern_mts.toml
+# For example --record, to write the run's figures to runs/signoff.csv
+SIGNOFF_FLAGS ?=
 
 .PHONY: all ci ci-signoff ci-model ci-flow signoff early checks
 
@@ -49,4 +51,4 @@ ci-flow:
 # Full rebuild, the own checks and sign-off
 signoff: all
 	$(MAKE) check_final xcheck model
-	signoff run $(SIGNOFF_CONFIG)
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
