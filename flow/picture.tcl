@@ -10,6 +10,6 @@ read_def [setting PICTURE_DEF $layout_dir/5_place.def]
 
 set picture [file normalize [setting PICTURE_PNG $layout_dir/cavern_mts.png]]
 set grid [expr {[setting PICTURE_GRID 0] != 0}]
-save_image -resolution 0.25 -display_option [list Nets/Power $grid] \
+save_image -resolution [setting PICTURE_RESOLUTION 0.25] -display_option [list Nets/Power $grid] \
   -display_option [list Nets/Ground $grid] $picture
 puts "wrote $picture"

@@ -57,3 +57,10 @@ check_layer_restriction: $(PLATFORM_STAMP) $(FINAL_DEF) $(addprefix $(HANDOFF_DI
 	python3 flow/check_layer_restriction.py $(KIT_TECH) $(PLATFORM_DIR) $(TOP_LAYER) \
 	  $(FINAL_DEF) $(HANDOFF_DIR)/$(DESIGN).lef
 	python3 flow/check_layers.py $(HANDOFF_DIR)/$(DESIGN).gds $(KIT_LYT) $(TOP_LAYER)
+
+# The README's picture of the routed block, small enough to commit
+README_PICTURE := doc/images/cavern_mts_routed.png
+.PHONY: readme_picture
+readme_picture: $(FINAL_DEF) flow/picture.tcl
+	PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=$(CURDIR)/$(README_PICTURE) PICTURE_RESOLUTION=0.66 \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD_RUN) flow/picture.tcl > $(LAYOUT_DIR)/logs/readme_picture.log 2>&1
