@@ -280,7 +280,7 @@ Modes and scan
 
 Scan is full, with 16 chains. Chains 0 to 14 hold the ``core_clk`` flops and chain 15 holds the ``fabric_clk`` flops. No chain crosses a domain, and no lockup latch is needed. With about 27,000 core flops a core chain holds about 1,800 flops, and one load takes about 18 us at 100 MHz (estimate). No chain ends on a synchronizer's first stage, because the tester must not sample a possibly metastable flop directly.
 
-The flow replaces the flops with SDFH scan flops after the floorplan and stitches the chains by location after global placement. SDFH has only an inverting output (QN), and each scan cell inverts what it shifts. A chain of odd length returns its input inverted and one of even length returns it unchanged, and the scan shift simulation takes each chain's polarity from its length (R16).
+The flow replaces the flops with SDFH scan flops after the floorplan and stitches the chains after global placement. A chain runs through the flops of one clock gate before it moves to the next, the gates taken along stripes by the centre of their flops, so that nearly every link joins two flops on one branch of the clock tree (run route_03). SDFH has only an inverting output (QN), and each scan cell inverts what it shifts. A chain of odd length returns its input inverted and one of even length returns it unchanged, and the scan shift simulation takes each chain's polarity from its length (R16).
 
 Timing budget
 -------------
@@ -335,7 +335,89 @@ Instance estimate and SORT_BLOCK
 
 The unit estimates add up to about 28,000 flops and 54,000 other cells, or about 82,000 instances at synthesis. Before any timing repair the flow adds about 11,000 more: scan hold buffers (about 7,000), the two clock trees (about 1,300), the ``scan_en`` and reset trees (about 1,300) and ties. Instances are counted without taps, fill and decap. That makes about 93,000 placed instances with ``SORT_BLOCK`` = 16, against a target of about 85,000. With ``SORT_BLOCK`` = 8 the network shrinks to 6 stages of 8 lanes, and the block has roughly a third fewer instances, about 62,000, at the same throughput.
 
-``SORT_BLOCK`` is set after the first placement to whichever of 16 and 8 gives the projected placed count nearer 85,000. The projection is the synthesized count plus the additions measured at that placement. On the estimates 16 stays, about 8,000 above the target against about 23,000 below it for 8. ``SORT_BLOCK`` = 8 would need a floorplan of its own, because its smaller outline narrows the legs below the width of a macro tier (see Outline).
+``SORT_BLOCK`` is set after the first placement to whichever of 16 and 8 gives the projected placed count nearer 85,000. The projection is the synthesized count plus the additions measured at that placement. On the estimates 16 stays, about 8,000 above the target against about 23,000 below it for 8. ``SORT_BLOCK`` = 8 would need a floorplan of its own, because its smaller outline narrows the legs below the width of a macro tier (see Outline). The first placement kept 16 (run place_01).
+
+Measured size
+~~~~~~~~~~~~~
+
+The network came out half again as large as estimated, and the merger larger still, because every way and node carries its own registers for the head, the prefetch entries and the skid. Synthesis of the RTL of ``0e4ca08`` gives 87,726 cells with the flat netlist that the layout uses. The count by unit comes from a second build that keeps every module (``make unit-counts``), which optimises less across units and gives 92,628 in all.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - unit
+     - estimate
+     - cells, hierarchy kept
+   * - ``mts_bitonic``
+     - 27,000 cells
+     - 39,677
+   * - ``mts_merger`` with 8 ways, 7 nodes and 8 arbiters
+     - 16,000 cells
+     - 23,223
+   * - ``mts_chunk_buffers``
+     - 4.9k flops
+     - 12,929
+   * - ``mts_slot_buffer``
+     - 2.3k flops
+     - 4,554
+   * - ``mts_trace_in``
+     - 1.6k flops
+     - 4,354
+   * - ``mts_run_writer``
+     - 1.3k flops
+     - 2,928
+   * - ``mts_row_out``
+     - 1.4k flops
+     - 2,374
+   * - ``mts_continuity``
+     - 0.4k flops
+     - 922
+   * - ``mts_cdc`` and ``mts_ahb_regs``
+     - 1.2k flops
+     - 1,013
+   * - ``mts_pass_seq``, top level and reset synchronizers
+     - small
+     - 396
+   * - macros and clock gate cells
+     -
+     - 258
+   * - total
+     - about 82,000
+     - 92,628 (87,726 flat)
+
+The flow then adds cells in each stage. The table counts the instances of the final DEF by the names that each stage gives its cells, without taps and fill (run route_05).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - source
+     - estimate
+     - route_05
+   * - synthesized cells after scan stitching and placement repair (macros included)
+     - 82,000
+     - 87,387
+   * - placement and timing repair (buffers, resized and rebuilt logic)
+     -
+     - 8,845
+   * - input and output port buffers
+     -
+     - 287
+   * - clock trees
+     - 1,300
+     - 1,461
+   * - ``scan_en`` and reset trees
+     - 1,300
+     - 1,308
+   * - hold repair at the tree, routing and ECO stages
+     - 7,000
+     - 658
+   * - total
+     - about 93,000
+     - 99,946
+
+The estimate missed the synthesized size by about 6,000 and left out placement repair, which took 8,845 cells, while hold repair took a tenth of what was planned once the scan chains followed the clock gates (run route_03). The block stays about 15,000 instances over the specification's 85,000 with ``SORT_BLOCK`` = 16, and this stands open in ``signoff/pending``. ``SORT_BLOCK`` = 8 gave 55,524 cells at synthesis (run synth_01), further from the target.
 
 Floorplan
 ---------
@@ -343,7 +425,7 @@ Floorplan
 Outline
 ~~~~~~~
 
-The outline is an L, a bounding box of about 344 by 313 um (1.1:1) whose northeast quarter (x above 172 um and y above 156 um) is left to the hash engine. It is sized at 62% utilization of the L, counting cells, taps and macros.
+The outline is an L, a bounding box of about 346 by 314 um (1.1:1) whose northeast quarter (x above 173 um and y above 157 um) is left to the hash engine. It is sized at 62% utilization of the L, counting cells, taps and macros.
 
 .. list-table::
    :header-rows: 1
@@ -362,7 +444,7 @@ The outline is an L, a bounding box of about 344 by 313 um (1.1:1) whose northea
    * - L at 62%
      - 80,800 um²
 
-Because the L is three quarters of its box, the box is about 107,800 um², or 344 by 313 um at 1.1:1. The notch takes 172 by 157 um and leaves 80,670 um² for the L, or 62.1%. With the macros taking 42% of the L, the cells fill only about 35% of the area left to them, which leaves room for the crossbar wiring, the grid and timing repair. The cell area is an estimate until the first full pass (R12).
+Because the L is three quarters of its box, the box is about 107,800 um², or 344 by 313 um at 1.1:1. The notch takes 172 by 157 um and leaves 80,670 um² for the L, or 62.1%. With the macros taking 42% of the L, the cells fill only about 35% of the area left to them, which leaves room for the crossbar wiring, the grid and timing repair. The cell area is an estimate until the first full pass (R12), and the outline that the flow uses is given in Status.
 
 The notch carries a hard placement blockage and a routing blockage on every layer, with no grid and no pins.
 
@@ -371,7 +453,7 @@ With ``SORT_BLOCK`` = 8 the cells take about a third less area, about 10,900 um�
 Macro tiers and channels
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The macros stand upright (16.72 um wide and 84 um tall) in three tiers of eight, one tier for each chunk buffer. Tier A runs along the north edge of the west leg, tier B along the south edge of the west leg, and tier C along the south edge of the southeast leg. All signal pins of a macro are on one long edge in M4, with read data at one end, write data in the middle and the address, enables and clock at the other end. In each tier an end macro faces inward at each end and three back-to-back pairs stand between them. Each pin edge then faces one of four channels about 9 um wide, each shared by two macros. A tier is 8 x 16.72 + 4 x 9 = 170 um long, which fits the 172 um leg with 2 um to spare. Tier A is mirrored top to bottom so that the control end of every macro faces the logic.
+The macros stand upright (16.72 um wide and 84 um tall) in three tiers of eight, one tier for each chunk buffer. Tier A runs along the north edge of the west leg, tier B along the south edge of the west leg, and tier C along the south edge of the southeast leg. All signal pins of a macro are on one long edge in M4, with read data at one end, write data in the middle and the address, enables and clock at the other end. In each tier an end macro faces inward at each end and three back-to-back pairs stand between them. Each pin edge then faces one of four channels about 9 um wide, each shared by two macros. A tier is 8 x 16.72 + 4 x 9.8 = 173 um long and fills its leg. Tier A is mirrored top to bottom so that the control end of every macro faces the logic.
 
 A channel holds the port registers (enable, write enable, 8 address bits and 97 data bits) of its two macros, about 210 flops, together with the write muxes for the two fill ports and the merge write. A region 8 um deep at the channel's mouth keeps them there. The read registers (97 bits a macro) were first planned in the channel too, but there the crossbar paths from them to the ways' prefetch entries missed by up to 281 ps at the first placement, so the placer puts them near the crossbar instead (run place_01). The macro drives its outputs at a fixed 218 ps from a typical-only model, so this choice rests on an estimate. The macros block only M1 to M4, and M5 to M7 above them are free for the grid and for signals.
 
@@ -448,10 +530,12 @@ Clock trees
 
 The core clock enters on the west edge, and its tree root sits at the centre of the band. It drives about 27,000 flops and the 24 macros, with each macro's clock pin built early against its port registers (see Timing budget). The fabric clock enters on the north edge and clocks only the register interface and its side of the crossings, a few hundred flops under tier A.
 
+The tree builder balances gated branches against the ungated registers only coarsely, and it left those registers about 28 ps before the median gated branch, where the worst setup paths ended (run route_03). The flow therefore evens out the built tree to 20 ps before any repair. At route_05 the core tree is 331 ps deep at the slow corner with 25.5 ps of skew, and 207 ps with 20.6 ps at the fast corner.
+
 Status
 ------
 
-The RTL was frozen at commit ``df03353``, after the first full pass to GDS (run route_01). The outline is fixed from that pass's measured areas.
+The RTL was frozen at commit ``df03353``, after the first full pass to GDS (run route_01). One change followed, with its reason in the commit: ``CORE_BUSY`` also counts the two continuity stages (``0e4ca08``). The outline was fixed from the freeze's measured areas, at 62% of the L, and the limits hold the box between 107,900 and 109,700 um².
 
 .. list-table::
    :header-rows: 1
@@ -459,21 +543,21 @@ The RTL was frozen at commit ``df03353``, after the first full pass to GDS (run 
 
    * - item
      - measured
-   * - cells and taps after the scan swap (flops as SDFH)
-     - 16,882 um²
+   * - cells and taps after the scan swap (flops as SDFH), RTL of ``0e4ca08``
+     - 16,890 um²
    * - 24 macros
      - 33,708 um²
-   * - bounding box
-     - 343.98 by 312.93 um (107,642 um², 1.10:1)
-   * - notch (x above 172.0 um, y above 156.2 um)
-     - 26,955 um²
-   * - west leg, 172.0 by 312.93 um
-     - 53,824 um²
-   * - south-east leg, 171.98 by 156.2 um
-     - 26,863 um²
+   * - bounding box, 6,408 sites by 1,164 rows
+     - 346.03 by 314.28 um (108,751 um², 1.10:1)
+   * - notch (x above 173.02 um, y above 157.28 um)
+     - 27,164 um²
+   * - west leg, 173.02 by 314.28 um
+     - 54,376 um²
+   * - south-east leg, 173.02 by 157.28 um
+     - 27,212 um²
    * - L
-     - 80,687 um²
+     - 81,587 um²
    * - cells, taps and macros over the L
-     - 62.7%
+     - 62.02%
 
-The measured cell and tap area is 3% above the 16,400 um² that sized the outline, so the L is 0.7 points denser than the 62% target. Exactly 62% would need an L of 81,600 um², a box about 0.6% larger in area. We keep the box, because the macro tiers fill the legs and the routed block meets timing and routes clean at this density. After placement, repair and the clock tree the cells and taps take 17,658 um² (63.7%).
+Each tier is 173.0 um long, so the four channels between its macros are 9.8 um wide, and tier C starts where tier B's last macro ends. ``check_floorplan`` takes the figure from the scan stage's database, as the outline was fixed, and fails outside 61.5% to 62.5%. After placement and its repairs the cells and taps take 17,706 um² (63.0%, run route_05).
