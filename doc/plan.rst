@@ -149,37 +149,66 @@ This cannot deadlock. The merger does not wait for the trace input, and a merge 
 Throughput
 ----------
 
-The merge sets the rate. A full chunk needs 3 x 2,048 = 6,144 merge cycles at one record per cycle, and the rest is start-up, markers and pipelines.
+The merge sets the rate. A full chunk needs 3 x 2,048 = 6,144 merge cycles at one record per cycle, and the rest is start-up, markers and pipelines. The table follows the last record of a full chunk that reaches an idle block, with the row sink ready throughout. Each line counts the core cycles from one event to the next, so the lines add up to the chunk time of Cavern-MTS interface, section Chunk rate.
 
 .. list-table::
    :header-rows: 1
-   :widths: 52 24 24
+   :widths: 28 36 18 18
 
-   * - item
+   * - from
+     - to
      - ``SORT_BLOCK`` = 16
      - ``SORT_BLOCK`` = 8
-   * - merge, 3 x 2,048 records
-     - 6,144
-     - 6,144
-   * - pass starts (refill and tree fill), 3 x about 15
-     - about 45
-     - about 45
-   * - end-of-run markers
-     - 19
-     - 37
-   * - network, writer, continuity and row pipelines
-     - about 25
-     - about 25
+   * - last record accepted
+     - its block enters the network (input queue, staging)
+     - 2
+     - 2
+   * - block enters the network
+     - block leaves the network
+     - 10
+     - 6
+   * - block leaves the network
+     - chunk reported filled (two ranks a cycle, then read, join, write and the filled flag)
+     - 12
+     - 8
+   * - chunk reported filled
+     - pass 1 starts (chunk queue, start)
+     - 2
+     - 2
+   * - pass 1 starts
+     - pass 2 starts (start-up, 2,048 records, one marker a group, done flag)
+     - 10 + 2,048 + 16 + 1 = 2,075
+     - 10 + 2,048 + 32 + 1 = 2,091
+   * - pass 2 starts
+     - pass 3 starts
+     - 10 + 2,048 + 2 + 1 = 2,061
+     - 10 + 2,048 + 4 + 1 = 2,063
+   * - pass 3 starts
+     - last record leaves the root
+     - 10 + 2,047 = 2,057
+     - 2,057
+   * - last record leaves the root
+     - last row accepted (merger output register, two continuity stages, row FIFO, output register)
+     - 5
+     - 5
    * - total
-     - about 6,233
-     - about 6,251
+     -
+     - 6,224
+     - 6,234
    * - margin to 6,400
-     - about 167
-     - about 149
+     -
+     - 176
+     - 166
 
-These totals are estimates until the workload run of the testbench has measured them. Filling a full chunk takes 1,024 cycles at two records per beat and overlaps the merge of the chunk ahead. The input therefore accepts at full rate in bursts and is held off by ``tready`` the rest of the time. On average the block takes a record about every three cycles.
+A pass starts up in 10 cycles. The merger loads the pass and the ways set up in 2, the first request is queued in 1, the refill takes the 4 edges listed under Merge, and the first records climb the three tree levels in 3. From then on the root passes one record or marker every cycle. The striping keeps the first reads of every group in different banks, and the prefetch entries absorb the later conflicts. The done flag follows the last marker by one cycle, and the sequencer starts the next pass in the cycle after. In pass 3 the chunk's only marker comes after its last record and costs the rows nothing.
 
-The chunk time is defined in Cavern-MTS interface, section Chunk rate. The workload run streams full chunks back to back, then short chunks followed by full ones, and prints ``FIGURE chunk_cycles N`` with the largest time over its full chunks. The sign-off goal ``bench_chunk_cycles`` holds it to 6,400.
+The figures are exact for a full chunk. Its blocks are all full, so none waits for the block spacing, and its last beat leaves the input queue in the cycle after it is accepted. A refill that takes longer than its four edges in any way delays the start of each pass in which that way reads, and the chunk then takes longer than the table says. The exact figure therefore also checks the specification's refill bound.
+
+A chunk that waits behind another starts pass 1 as soon as the merger finishes the chunk ahead. The chunk ahead's done flag comes two cycles after its last record leaves the root, and pass 1 of the next chunk starts two cycles later, one cycle before the chunk ahead's last row is accepted. In general pass 1 of a full chunk starts 26 cycles after its last record is accepted (18 with ``SORT_BLOCK`` = 8) or one cycle before the last row of the chunk ahead, whichever is later, and its last row is accepted 6,198 cycles after that start (6,216). Measured from the last row of the chunk ahead, a chunk behind another takes 6,197 cycles (6,215), so the largest chunk time is the 6,224 of a chunk that reaches an idle block.
+
+Filling a full chunk takes 1,024 cycles at two records per beat and overlaps the merge of the chunk ahead. The input therefore accepts at full rate in bursts and is held off by ``tready`` the rest of the time. On average the block takes a record about every three cycles.
+
+The workload run streams full chunks back to back, then short chunks followed by full ones, and then sequential scans up and down, with the sink always ready. It checks every full chunk against the rule above to the cycle, and every row of a chunk after the first leaves exactly one cycle after the row before it. It prints ``FIGURE chunk_cycles N`` with the largest time over its full chunks, which is 6,224, and the sign-off goal ``bench_chunk_cycles`` holds it to 6,400. The bench builds ``SORT_BLOCK`` = 16. The column for 8 was checked once by the same run on a build with that size, where the largest chunk time was 6,234.
 
 Clocks
 ------
