@@ -64,7 +64,10 @@
       "+test=reset_fabric",
       "+test=reset_handshake",
       "+test=reset_both +seed=5",
-      "+test=cases"
+      "+test=cases",
+      "+test=reset_random +first=both +seed=11 +verilator+rand+reset+2 +verilator+seed+11",
+      "+test=reset_random +first=core +seed=12 +verilator+rand+reset+2 +verilator+seed+12",
+      "+test=reset_random +first=fabric +seed=13 +verilator+rand+reset+2 +verilator+seed+13"
     ],
     "timescale": "1ns/1ps"
   },

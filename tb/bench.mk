@@ -8,7 +8,10 @@ BENCH_BINARY := $(BENCH_DIR)/V$(BENCH_TOP)
 
 # One word a run: its plusargs without the plus signs, joined by commas
 BENCH_RUNS := test=workload test=random,seed=3 test=errors test=registers test=reset_core \
-              test=reset_fabric test=reset_handshake test=reset_both,seed=5 test=cases
+              test=reset_fabric test=reset_handshake test=reset_both,seed=5 test=cases \
+              test=reset_random,first=both,seed=11,verilator+rand+reset+2,verilator+seed+11 \
+              test=reset_random,first=core,seed=12,verilator+rand+reset+2,verilator+seed+12 \
+              test=reset_random,first=fabric,seed=13,verilator+rand+reset+2,verilator+seed+13
 
 MODEL_CASES := $(basename $(notdir $(wildcard tests/cases/*.case)))
 
@@ -27,9 +30,10 @@ model:
 	done; \
 	exit $$status
 
+# Uninitialised variables start at zero unless a run passes +verilator+rand+reset+2
 $(BENCH_BINARY): $(BENCH_SOURCES)
 	@mkdir -p $(BENCH_DIR)
-	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --build-jobs 4 --threads 1 \
+	verilator --binary --timing --x-initial unique -Wno-fatal -Wno-lint -Wno-style --build-jobs 4 --threads 1 \
 	  --top-module $(BENCH_TOP) -Mdir $(BENCH_DIR)/obj -o ../V$(BENCH_TOP) $(BENCH_SOURCES) > $(BENCH_DIR)/build.log 2>&1 \
 	  || { tail -30 $(BENCH_DIR)/build.log; exit 1; }
 
@@ -41,7 +45,7 @@ bench: $(BENCH_BINARY)
 	  args=$$(echo "+$$run" | sed 's/,/ +/g'); \
 	  name=$$(echo "$$run" | tr '=' '-' | tr ',' '_'); \
 	  start=$$(date +%s.%N); \
-	  ./$(BENCH_BINARY) $$args +period_ns=$(BENCH_PERIOD) > $(BENCH_DIR)/$$name.log 2>&1; \
+	  $(BENCH_BINARY) $$args +period_ns=$(BENCH_PERIOD) > $(BENCH_DIR)/$$name.log 2>&1; \
 	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
 	  if [ "$$(grep -v '^- ' $(BENCH_DIR)/$$name.log | tail -n 1)" = "BENCH PASS" ]; then \
 	    printf 'bench %-28s pass  %5.1f s\n' "$$run" "$$seconds"; \

@@ -35,12 +35,15 @@ module cavern_mts_tb;
   localparam int CONFIG_SETTLE = 64;
   localparam int READY_LIMIT = 400;
   localparam int HISTORY = 64;
+  localparam int BUSY_ROUNDS = 120;
 
   localparam real FABRIC_PERIOD = 2.0;
 
   // A reset takes hold at this rising edge after its pin falls, and ends at
   // the same edge after the pin rises. Outputs show it from the next edge.
   localparam int RESET_EDGES = 3;
+  localparam int CORE_RESET_MINIMUM = 4;
+  localparam int FABRIC_RESET_MINIMUM = 6;
 
   // Window quantities
   localparam int Q_ROWS = 0;
@@ -276,6 +279,7 @@ module cavern_mts_tb;
     longint close_cycle;
     longint first_row_cycle;
     bit always_ready;
+    bit slow_row;
     bit [4:0] errs;
   endclass
 
@@ -335,6 +339,17 @@ module cavern_mts_tb;
   int max_full_chunk_cycles = 0;
   int max_row_span = 0;
   int full_chunks_measured = 0;
+
+  // Exact timing of the workload run, in core cycles. A full chunk starts
+  // pass 1 entry_cycles after its last record, or overlap_cycles before the
+  // last row of the chunk ahead, whichever is later, and its last row leaves
+  // merge_cycles after that.
+  bit exact_timing = 1'b0;
+  int entry_cycles = 26;
+  int merge_cycles = 6198;
+  int overlap_cycles = 1;
+  longint last_row_cycle = -1;
+  int exact_chunks = 0;
 
   // Register shadows and configuration tracking
   bit [31:0] cfg_reg = 32'd0;
@@ -488,6 +503,7 @@ module cavern_mts_tb;
       chunk.ok = '{1'b1, open_candidates > 1, open_candidates > 2};
       chunk.close_cycle = core_cycle;
       chunk.always_ready = sink_ready_pct == 100;
+      chunk.slow_row = 1'b0;
       if (open_candidates > 1)
         err_uncertain |= chunk.errs;
       error_event(chunk.errs);
@@ -496,8 +512,8 @@ module cavern_mts_tb;
     open_records.delete();
   endfunction
 
-  int beats_while_full;
-  int held_chunks;
+  int beats_while_full = 0;
+  int held_chunks = 0;
 
   function automatic void take_beat(beat_t beat);
     bit legal = beat.keep == TKEEP_FULL || (beat.keep == TKEEP_HALF && beat.last);
@@ -581,6 +597,18 @@ module cavern_mts_tb;
                        describe_row(chunk.rows0[chunk.seen])));
       end
     end
+
+    // Pass 3 sends one row a cycle while the sink is ready
+    if (exact_timing && chunk.seen > 0 && chunk.always_ready && !chunk.slow_row) begin
+      checks++;
+      if (core_cycle != last_row_cycle + 1) begin
+        chunk.slow_row = 1'b1;
+        fail($sformatf("chunk %0d row %0d left %0d cycles after the row before it",
+                       chunk.id, chunk.seen, core_cycle - last_row_cycle));
+      end
+    end
+    last_row_cycle = core_cycle;
+
     chunk.seen++;
     row_count++;
 
@@ -610,6 +638,16 @@ module cavern_mts_tb;
         checks++;
         if (cycles > CHUNK_CYCLE_LIMIT)
           fail($sformatf("chunk %0d took %0d cycles", chunk.id, cycles));
+        if (exact_timing) begin
+          longint merge_start = chunk.close_cycle + entry_cycles;
+          if (last_exit_cycle >= 0 && last_exit_cycle - overlap_cycles > merge_start)
+            merge_start = last_exit_cycle - overlap_cycles;
+          exact_chunks++;
+          checks++;
+          if (core_cycle != merge_start + merge_cycles)
+            fail($sformatf("chunk %0d took %0d cycles, expected exactly %0d",
+                           chunk.id, cycles, int'(merge_start + merge_cycles - start)));
+        end
       end
       for (int b = 0; b < 5; b++)
         if (chunk.errs[b] || (chunk.loose && b < 3))
@@ -1027,8 +1065,10 @@ module cavern_mts_tb;
           fail($sformatf("STATUS.CORE_RESET reads %0b", value[0]));
         if (!window_ok(Q_READY, value[1], STATUS_WINDOW))
           fail($sformatf("STATUS.CORE_READY reads %0b", value[1]));
+        busy_reads[value[2]]++;
         if (!window_ok(Q_BUSY, value[2], SNAPSHOT_WINDOW))
-          fail($sformatf("STATUS.CORE_BUSY reads %0b", value[2]));
+          fail($sformatf("STATUS.CORE_BUSY reads %0b, block %0s for the last %0d fabric cycles", value[2],
+                         value[2] ? "empty" : "busy", SNAPSHOT_WINDOW));
       end
       ADDR_ERROR: begin
         if (value[31:5] != 0 || (value[4:0] & ~err_possible) != 0)
@@ -1071,6 +1111,36 @@ module cavern_mts_tb;
     bit [31:0] value;
     for (int a = 0; a <= 6; a++)
       reg_read(12'(4 * a), value);
+  endtask
+
+  // STATUS read back to back, several times for every snapshot
+  bit status_polling = 1'b0;
+  bit poller_running = 1'b0;
+  int busy_reads[2] = '{0, 0};
+
+  task automatic poll_status();
+    ahb_transfer list[$];
+    poller_running = 1'b1;
+    while (status_polling && fabric_rst_n) begin
+      list.delete();
+      for (int i = 0; i < 16; i++)
+        list.push_back(transfer(1'b0, ADDR_STATUS));
+      ahb_run(list);
+    end
+    poller_running = 1'b0;
+  endtask
+
+  task automatic start_polling();
+    status_polling = 1'b1;
+    fork
+      poll_status();
+    join_none
+    wait (poller_running);
+  endtask
+
+  task automatic stop_polling();
+    status_polling = 1'b0;
+    wait (!poller_running);
   endtask
 
   // Interrupt timing: old level one cycle after the change, new level after two
@@ -1156,6 +1226,28 @@ module cavern_mts_tb;
       #0.1;
     core_rst_n = 1'b1;
     fabric_pin_high();
+  endtask
+
+  // Both pins fall together, and each rises after its own minimum
+  task automatic both_minimum_pulse();
+    @(posedge fabric_clk);
+    #(FABRIC_PERIOD * 0.3);
+    if ($realtime - last_core_edge < 0.05 || $realtime - last_core_edge > core_period - 0.05)
+      #0.1;
+    fabric_pin_low();
+    core_pin_low();
+    fork
+      begin
+        repeat (CORE_RESET_MINIMUM) @(posedge core_clk);
+        #(core_period * 0.3);
+        core_rst_n = 1'b1;
+      end
+      begin
+        repeat (FABRIC_RESET_MINIMUM) @(posedge fabric_clk);
+        #(FABRIC_PERIOD * 0.3);
+        fabric_pin_high();
+      end
+    join
   endtask
 
   task automatic wait_core_ready();
@@ -1314,9 +1406,19 @@ module cavern_mts_tb;
   task automatic test_workload();
     int lengths[] = '{2048, 2048, 2048, 300, 2048, 17, 2048, 1, 2048};
     bit [127:0] scan[$];
+    bit [31:0] id;
     start_with_reset();
     sink_ready_pct = 100;
     source_valid_pct = 100;
+
+    // Chunk time figures for the block size in ID
+    reg_read(ADDR_ID, id);
+    if (id[7:0] == 8'd8) begin
+      entry_cycles = 18;
+      merge_cycles = 6216;
+    end
+    exact_timing = 1'b1;
+    start_polling();
     foreach (trace_written[i])
       trace_written[i] = 1'b0;
     foreach (lengths[i])
@@ -1330,9 +1432,12 @@ module cavern_mts_tb;
     send_records(scan);
 
     wait_idle(60000);
+    stop_polling();
     check_settled();
     expect_equal("full chunks measured", full_chunks_measured, 8);
+    expect_equal("full chunks timed exactly", exact_chunks, 8);
     $display("workload: largest first-to-last row span of a full chunk %0d cycles", max_row_span);
+    $display("workload: %0d STATUS reads with CORE_BUSY 1, %0d with 0", busy_reads[1], busy_reads[0]);
     $display("FIGURE chunk_cycles %0d", max_full_chunk_cycles);
   endtask
 
@@ -1775,7 +1880,43 @@ module cavern_mts_tb;
     wait_idle();
     wait_config_settled();
     send_random_chunk(12, 0, 0, 0);
+    wait_idle();
+    set_config(0);
+    check_busy_snapshots();
     check_settled();
+  endtask
+
+  // CORE_BUSY snapshot by snapshot. In each round a lone row reaches the
+  // continuity stages with the output drained, and the sink then holds it.
+  // Only about one round in twenty takes a snapshot while the row is in those
+  // stages, so we run many rounds, each shifted by a random number of cycles.
+  task automatic check_busy_snapshots();
+    start_polling();
+
+    // Rows held at the output for three windows
+    sink_limit = rows_total + 100;
+    send_random_chunk(300, 0, 0, 0);
+    while (rows_total < sink_limit)
+      @(posedge fabric_clk);
+    wait_fabric(3 * SNAPSHOT_WINDOW);
+    sink_limit = 64'h7FFF_FFFF_FFFF;
+    wait_idle();
+    wait_fabric(SNAPSHOT_WINDOW + 8);
+
+    for (int round = 0; round < BUSY_ROUNDS; round++) begin
+      repeat (urand(32)) @(posedge core_clk);
+      sink_limit = rows_total + 64;
+      send_random_chunk(64, 0, 0, 0);
+      send_random_chunk(1, 0, 0, 0);
+      while (!(m_axis_row_tvalid && rows_total == sink_limit))
+        @(posedge fabric_clk);
+      wait_fabric(SNAPSHOT_WINDOW);
+      sink_limit = 64'h7FFF_FFFF_FFFF;
+      wait_idle();
+      wait_fabric(SNAPSHOT_WINDOW + 8);
+    end
+    stop_polling();
+    $display("registers: %0d STATUS reads with CORE_BUSY 1, %0d with 0", busy_reads[1], busy_reads[0]);
   endtask
 
   // Run 5: core reset alone in mid-traffic
@@ -2124,6 +2265,96 @@ module cavern_mts_tb;
     check_settled();
   endtask
 
+  // Run 10: resets at their minimum length from a random start. The run is
+  // given +verilator+rand+reset+2 and a seed, so every register and memory
+  // without an initial value starts random. The first reset is chosen by
+  // +first=both, core or fabric, and each kind follows once more.
+  task automatic test_reset_random();
+    string first = "both";
+    string kinds[3] = '{"both", "core", "fabric"};
+    void'($value$plusargs("first=%s", first));
+
+    // A few cycles of the random state with random inputs
+    bench_live = 1'b1;
+    core_rst_n = 1'b1;
+    fabric_rst_n = 1'b1;
+    random_phase = 1'b1;
+    repeat (4 + urand(20)) begin
+      @(posedge fabric_clk);
+      #(DRIVE_DELAY);
+      ahb_hsel = chance(50);
+      ahb_haddr = 12'(rand64());
+      ahb_htrans = 2'(rand64());
+      ahb_hwrite = chance(50);
+      ahb_hsize = 3'(rand64());
+      ahb_hwdata = 32'(rand64());
+      random_hready = chance(70);
+    end
+    @(posedge fabric_clk);
+    #(DRIVE_DELAY);
+    random_phase = 1'b0;
+    bus_data_ours = 1'b0;
+    other_ready = 1'b1;
+    drive_idle();
+
+    // First reset from the random state
+    case (first)
+      "core": begin
+        core_reset_pulse(CORE_RESET_MINIMUM);
+        wait_fabric(4 + urand(8));
+        fabric_reset_pulse(FABRIC_RESET_MINIMUM);
+      end
+      "fabric": begin
+        // Until its own reset the core may report any error event, and ERROR keeps it
+        fabric_reset_pulse(FABRIC_RESET_MINIMUM);
+        err_possible = 5'h1F;
+        err_uncertain = 5'h1F;
+        wait_fabric(4 + urand(8));
+        core_reset_pulse(CORE_RESET_MINIMUM);
+      end
+      default: both_minimum_pulse();
+    endcase
+    wait_core_ready();
+    wait_config_settled();
+    wait_fabric(SNAPSHOT_WINDOW + 4);
+    if (first == "fabric") begin
+      reg_write(ADDR_ERROR, 32'h1F);
+      err_possible = 5'd0;
+    end
+    check_reset_state();
+
+    foreach (kinds[k]) begin
+      if (kinds[k] == first)
+        continue;
+      case (kinds[k])
+        "core": core_reset_pulse(CORE_RESET_MINIMUM);
+        "fabric": fabric_reset_pulse(FABRIC_RESET_MINIMUM);
+        default: both_minimum_pulse();
+      endcase
+      wait_core_ready();
+      wait_fabric(RESET_EDGES + 1);
+      wait_config_settled();
+      check_reset_state();
+    end
+  endtask
+
+  // Register defaults, then a full chunk and the counters read back
+  task automatic check_reset_state();
+    wait_fabric(SNAPSHOT_WINDOW + 4);
+    reg_expect(ADDR_ID, 32'h4D54_5300, 32'hFFFF_FF00);
+    reg_expect(ADDR_CONFIG, 0);
+    reg_expect(ADDR_IRQ_ENABLE, 0);
+    reg_expect(ADDR_ERROR, 0);
+    reg_expect(ADDR_STATUS, 32'h2);
+    reg_expect(ADDR_CHUNK_COUNT, 32'(chunk_count));
+    reg_expect(ADDR_ROW_COUNT, 32'(row_count));
+    expect_equal("irq after the reset", irq, 0);
+    send_random_chunk(CHUNK_LIMIT, 0, 0, 0);
+    send_random_chunk(1 + urand(40), 0, 0, 0);
+    check_settled();
+    reg_expect(ADDR_ERROR, 0);
+  endtask
+
   // Run control
   bit finished = 1'b0;
 
@@ -2142,7 +2373,7 @@ module cavern_mts_tb;
     $finish;
   endfunction
 
-  bit test_started;
+  bit test_started = 1'b0;
 
   initial begin
     $timeformat(-9, 3, " ns", 12);
@@ -2162,12 +2393,13 @@ module cavern_mts_tb;
       "workload": watchdog_ns = 60000.0;
       "random": watchdog_ns = 60000.0;
       "errors": watchdog_ns = 60000.0;
-      "registers": watchdog_ns = 40000.0;
+      "registers": watchdog_ns = 100000.0;
       "reset_core": watchdog_ns = 60000.0;
       "reset_fabric": watchdog_ns = 80000.0;
       "reset_handshake": watchdog_ns = 100000.0;
       "reset_both": watchdog_ns = 60000.0;
       "cases": watchdog_ns = 40000.0;
+      "reset_random": watchdog_ns = 40000.0;
       default: fail({"unknown test ", test_name});
     endcase
     test_started = 1'b1;
@@ -2242,6 +2474,14 @@ module cavern_mts_tb;
     wait (test_started);
     if (test_name == "cases") begin
       test_cases();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "reset_random") begin
+      test_reset_random();
       finish_run();
     end
   end
