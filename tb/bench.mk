@@ -11,7 +11,8 @@ BENCH_RUNS := test=workload test=random,seed=3 test=errors test=registers test=r
               test=reset_fabric test=reset_handshake test=reset_both,seed=5 test=cases \
               test=reset_random,first=both,seed=11,verilator+rand+reset+2,verilator+seed+11 \
               test=reset_random,first=core,seed=12,verilator+rand+reset+2,verilator+seed+12 \
-              test=reset_random,first=fabric,seed=13,verilator+rand+reset+2,verilator+seed+13
+              test=reset_random,first=fabric,seed=13,verilator+rand+reset+2,verilator+seed+13 \
+              test=busy_dropped
 
 MODEL_CASES := $(basename $(notdir $(wildcard tests/cases/*.case)))
 

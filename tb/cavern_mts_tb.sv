@@ -385,6 +385,8 @@ module cavern_mts_tb;
   longint fab_reset_end_cycle = -1000;
   realtime fab_reset_end_time = -1000.0;
 
+  realtime last_beat_time = -1000.0;
+
   function automatic void note_state();
     current_value[Q_ROWS] = row_count;
     current_value[Q_CHUNKS] = chunk_count;
@@ -397,6 +399,11 @@ module cavern_mts_tb;
         low = (ready_state == 1) ? 1 : 0;
         high = (ready_state == 0) ? 0 : 1;
       end
+
+      // A beat is decoded a few cycles after it is accepted, and only then is
+      // it known to hold no record
+      if (q == Q_BUSY && $realtime - last_beat_time < 4 * core_period)
+        high = 1;
       if (low < acc_min[q])
         acc_min[q] = low;
       if (high > acc_max[q])
@@ -518,6 +525,7 @@ module cavern_mts_tb;
   function automatic void take_beat(beat_t beat);
     bit legal = beat.keep == TKEEP_FULL || (beat.keep == TKEEP_HALF && beat.last);
     beats_accepted++;
+    last_beat_time = $realtime;
 
     // While three chunks hold buffers the input register may still take two
     // beats. A chunk with at most ROW_PIPE rows left has freed its buffer.
@@ -2338,6 +2346,24 @@ module cavern_mts_tb;
     end
   endtask
 
+  // Run 11: CORE_BUSY while an open chunk holds only dropped records. The
+  // block then holds no record or row and must read 0 after the window. It
+  // reads 1 until the chunk ends, a known miss that stays out of the sign-off
+  // list until the interface or the RTL changes.
+  task automatic test_busy_dropped();
+    start_with_reset();
+    start_polling();
+    push_beat({4{rand64()}}, 32'h0000_0000, 0);
+    while (source_q.size() > 0 || s_axis_trace_tvalid)
+      @(posedge fabric_clk);
+    wait_fabric(3 * SNAPSHOT_WINDOW);
+    push_beat({4{rand64()}}, 32'h0000_0000, 1);
+    send_random_chunk(20, 0, 0, 0);
+    wait_quiet();
+    stop_polling();
+    check_settled();
+  endtask
+
   // Register defaults, then a full chunk and the counters read back
   task automatic check_reset_state();
     wait_fabric(SNAPSHOT_WINDOW + 4);
@@ -2400,6 +2426,7 @@ module cavern_mts_tb;
       "reset_both": watchdog_ns = 60000.0;
       "cases": watchdog_ns = 40000.0;
       "reset_random": watchdog_ns = 40000.0;
+      "busy_dropped": watchdog_ns = 10000.0;
       default: fail({"unknown test ", test_name});
     endcase
     test_started = 1'b1;
@@ -2482,6 +2509,14 @@ module cavern_mts_tb;
     wait (test_started);
     if (test_name == "reset_random") begin
       test_reset_random();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "busy_dropped") begin
+      test_busy_dropped();
       finish_run();
     end
   end
