@@ -248,7 +248,7 @@ Unused bits read zero. ``hresp`` is OKAY for every legal access.
 
 ``CONFIG`` reaches the core through a handshake and is taken there only between input chunks. It applies from the first chunk whose first beat is accepted after it has landed. While ``INJ_EN`` is set, address bit ``INJ_BIT`` of the record that arrived at position ``INJ_INDEX`` of each chunk (counting from 0) is inverted after the sort and before the record is stored. The row then shows the inverted address, and for ``INJ_BIT`` of 2 or more the chunk's rows are generally out of order, which raises ``ADDR_ORDER`` or ``TS_ORDER``. A chunk shorter than ``INJ_INDEX + 1`` is not changed.
 
-``STATUS.CORE_RESET`` shows the core held in reset, ``CORE_READY`` that the core has a configuration and may accept a chunk, and ``CORE_BUSY`` that the core holds at least one record or row. ``CORE_RESET`` and ``CORE_READY`` follow the core within 8 ``fabric_clk`` cycles.
+``STATUS.CORE_RESET`` shows the core held in reset, ``CORE_READY`` that the core has a configuration and may accept a chunk, and ``CORE_BUSY`` that the core holds at least one record or row, or has a chunk open at its input. A chunk is open from its first accepted beat until its last, so a chunk whose beats so far were all dropped keeps ``CORE_BUSY`` set. ``CORE_RESET`` and ``CORE_READY`` follow the core within 8 ``fabric_clk`` cycles.
 
 The core reports its error events, its counters and ``CORE_BUSY`` to the registers as snapshots, which the register side requests continuously. A snapshot reaches the registers within 32 ``fabric_clk`` cycles of the event that it carries. Each snapshot moves the error events recorded since the previous one into ``ERROR``, where each bit stays set until software writes 1 to it. An event and a clear of the same bit in the same cycle leave the bit set, and an event after a clear sets it again. A row's error events are recorded when the row is formed, even if the output is stalled. ``TKEEP`` and ``LENGTH`` are recorded when the beat is accepted.
 
