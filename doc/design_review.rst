@@ -1,7 +1,7 @@
 Cavern-MTS design review
 ========================
 
-The plan was reviewed before any design work by working concrete cases through it: area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the hazards of the design itself. Findings R1 to R16 come from that review. R17 to R20 were found on a second reading of the plan, and R20 records our own change to the merge. Cavern-MTS plan carries every fix below.
+The plan was reviewed before any design work by working concrete cases through it: area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the hazards of the design itself. Findings R1 to R16 come from that review. R17 to R20 were found on a second reading of the plan, and R20 records our own change to the merge. R21 to R26 were found in the layouts, sign-off runs and hand-off views that followed the RTL freeze, and R27 to R31 by the testbench written for them. Cavern-MTS plan carries every fix below.
 
 Every row stays open until the test or run in its last column has passed.
 
@@ -47,7 +47,7 @@ Every row stays open until the test or run in its last column has passed.
    * - R7
      - With ``SORT_BLOCK`` = 8 a chunk has 34 group changes, each of which emptied the tree, and took 6,393 of its 6,400 cycles. The smaller outline could not fit a tier in a leg.
      - high
-     - Group changes no longer empty the tree and cost one marker cycle per group (R20), about 6,233 cycles at 16 and 6,251 at 8 (estimates). ``SORT_BLOCK`` = 8 gets a floorplan of its own.
+     - Group changes no longer empty the tree and cost one marker cycle per group (R20), 6,224 cycles at 16 and 6,234 at 8 from an idle block (Cavern-MTS plan, section Throughput). ``SORT_BLOCK`` = 8 gets a floorplan of its own.
      - bench run ``workload`` at the chosen size (``chunk_cycles``), and the floorplan check at that size
    * - R8
      - A full chunk after a short one waited for a free buffer. Measured between last rows it took about 6,990 cycles.
@@ -58,7 +58,7 @@ Every row stays open until the test or run in its last column has passed.
      - The row FIFO (3 to 4 entries) was shorter than its credit loop of 5 to 6 cycles, and pass 3 ran at 0.67 to 0.8 rows per cycle.
      - medium
      - Eight rows of 134 live bits, more than the loop length plus one.
-     - bench run ``workload``, which needs one row per cycle in pass 3 with the output always ready
+     - bench run ``workload``, which fails unless rows 1 to the last of every chunk leave one cycle apart with the output always ready
    * - R10
      - A refill request that lost arbitration had nowhere to wait, and a second pop of the same way overwrote it.
      - medium
@@ -114,8 +114,65 @@ Every row stays open until the test or run in its last column has passed.
      - high
      - End-of-run markers, merged in pairs at each node, so that the root emits one marker per group. The cost is one cycle per group, 19 cycles on a full chunk (estimate).
      - ``chunk_cycles`` from bench run ``workload``
+   * - R21
+     - At the freeze the cells, taps and macros took 62.7% of the L against the 62% that sized the outline, with a box of 343.98 by 312.93 um.
+     - low
+     - The box is 346.03 by 314.28 um (62.02% of the L), and ``check_floorplan`` fails outside 61.5% to 62.5%.
+     - ``check_floorplan``; the sign-off goal on ``die_area_um2``
+   * - R22
+     - Route_02 took 16,460 hold buffers for 29,858 flops. Three quarters sat on scan links whose two flops hung on different gated branches, because the chains were stitched by location alone.
+     - medium
+     - Chains visit the flops of one clock gate before the next, and hold repair may use delay cells. Route_05 needs 591.
+     - run route_03 (``make clock_classes``), hold buffer columns of ``runs/runs.csv``
+   * - R23
+     - The tree left the ungated registers about 28 ps before the median gated branch, and the worst setup paths ran from gated registers into ungated ones. Route_02 ended at +0.7 ps.
+     - medium
+     - The built tree is evened out to 20 ps before repair, and setup repair aims 25 ps past zero. Route_05 ends at +46.2 ps.
+     - run route_03 (``make clock_report``)
+   * - R24
+     - The ECO's 8 ps hold margin rested on one miss, and an AHB input repaired to the margin lost 3.8 ps once its new wires were routed.
+     - low
+     - The margin is 5 ps, from the measured gap of 2.6 to 4.2 ps between the flow and sign-off, and the ECO repeats while an end stays more than 1 ps under it.
+     - hold slack of the sign-off runs from signoff_03 on
+   * - R25
+     - The hand-off's timing views gave clock to output without the 5% derate (10 to 28 ps optimistic at the slow corner), carried the slow corner's conditions at every corner and had no typical view. Its SDC named the slow library, and its abstract left parts of the L open on M1 to M7.
+     - high
+     - Views scaled by the derates, one session and header per corner, a typical view, a self-contained SDC of each mode, and an abstract that blocks the whole L.
+     - ``make handoff_checks`` (abstract, timing model and layer restriction, each seen to fail on a bad copy)
+   * - R26
+     - The IR drop figure feeds every M7 strap along its length. With no layer above M7, a strap fed only at its ends would drop well over the 3% (hand estimate).
+     - high
+     - None in the block. How the straps are fed is left to the top level, and Cavern-MTS integration states the block's share.
+     - open; Cavern-MTS integration, section Supply
+   * - R27
+     - A way whose refill took longer than the specification's 4 cycles went unseen: with way 4's head loaded one cycle late a chunk took about 90 cycles more and still met 6,400.
+     - medium
+     - The plan derives the chunk time exactly, with the four refill edges in the start of every pass, and the bench holds every full chunk to it.
+     - bench run ``workload`` (6,224 cycles from an idle block, 6,197 behind another, to the cycle)
+   * - R28
+     - ``CORE_BUSY`` was read only now and then, so a wrong snapshot could go unseen.
+     - low
+     - ``STATUS`` is read back to back and each read must match the model at some point of the last 36 fabric cycles.
+     - bench runs ``workload`` and ``registers``
+   * - R29
+     - ``CORE_BUSY`` read 0 for up to two cycles while a lone row sat in the continuity stages.
+     - low
+     - The continuity stages count toward ``CORE_BUSY`` (commit ``0e4ca08``).
+     - bench run ``registers``, which fails on the RTL before that commit
+   * - R30
+     - Every reset check started from zeroed registers and memories.
+     - medium
+     - Three runs start from random register and memory values and apply each reset at its minimum length, alone and together, then a full chunk and a read-back.
+     - bench runs ``reset_random``, seeds 11, 12 and 13
+   * - R31
+     - After an illegal beat without ``tlast`` the chunk stayed open with no record, and ``CORE_BUSY`` read 1, against the interface's "holds at least one record or row".
+     - low
+     - The interface now counts an open chunk as busy, since software waiting for ``CORE_BUSY`` to fall must not see the block idle inside a chunk that the source has not ended. The RTL is unchanged.
+     - bench run ``busy_dropped`` (``make bench``; outside the sign-off list, which is full)
 
 Status
 ------
 
-The bench rows are closed by the nine testbench runs, which pass on the frozen RTL in sign-off runs 1 and 2: R1, R2, R10 (random), R3 (reset_handshake), R4 and R5 (reset_core), R6 (reset_core and reset_fabric), R8 and R20 (workload, ``chunk_cycles`` 6,224 against 6,400), R15, R18 and R19 (errors) and R17 (reset_fabric). R7 is closed for ``SORT_BLOCK`` = 16 by the workload run; its floorplan half does not arise, because 16 was kept. R9 rests on an observation: the workload run prints a first-to-last row span of 2,047 cycles for every full chunk, which is one row per cycle, but the bench does not enforce it. The run rows are closed by their records: R11 by route_01 (every macro clock leads its port registers by 46 to 59 ps at the fast corner), R12 by place_01 (62.7% of the L, see Cavern-MTS plan, section Status), R13 by synth_01 and place_01, R14 by place_01 (placed WNS +64 ps), and R16 by the scan shift simulation, which takes each chain's polarity from its length.
+The bench rows are closed by the nine testbench runs, which pass on the frozen RTL in sign-off runs 1 and 2: R1, R2, R10 (random), R3 (reset_handshake), R4 and R5 (reset_core), R6 (reset_core and reset_fabric), R8 and R20 (workload, ``chunk_cycles`` 6,224 against 6,400), R15, R18 and R19 (errors) and R17 (reset_fabric). R7 is closed for ``SORT_BLOCK`` = 16 by the workload run; its floorplan half does not arise, because 16 was kept. R9 is now enforced by the workload run, which fails unless the rows of every chunk leave one cycle apart. The run rows are closed by their records: R11 by route_01 (every macro clock leads its port registers by 46 to 59 ps at the fast corner), R12 by place_01 (62.7% of the L, see Cavern-MTS plan, section Status), R13 by synth_01 and place_01, R14 by place_01 (placed WNS +64 ps), and R16 by the scan shift simulation, which takes each chain's polarity from its length.
+
+R21 to R24 are closed by runs route_03 and route_05 and by sign-off run 3 on route_05: 62.02% of the L inside the outline goal, 591 hold buffers, and setup +50.4 ps and hold +2.0 ps at sign-off. R25 is closed by ``make handoff_checks``, which passes on route_05. R26 stays open and is listed among the open items of Cavern-MTS integration. R27 to R31 are closed by the bench runs named in their rows, which pass on the RTL of ``0e4ca08`` with the interface as revised for R31.
