@@ -155,9 +155,10 @@ estimate_parasitics -placement
 
 # Evening out
 # The builder balances gated branches against the free ones only coarsely.
-# The registers without a clock gate came some 28 ps before the median gated
-# branch, and the worst setup paths ran from a gated register into a free one
-# (run route_04). The tree is evened out to 20 ps before the repairs.
+# The core registers without a clock gate came about 23 ps before the median
+# gated branch, and the worst setup paths ran from a gated register into a
+# free one (run route_04). A round that evens the tree toward 20 ps is kept
+# only if it loses no setup slack, and on route_05 it was undone (CTS-0905).
 repair_clock_tree -max_skew 20
 estimate_parasitics -placement
 
