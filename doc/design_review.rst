@@ -125,9 +125,9 @@ Every row stays open until the test or run in its last column has passed.
      - Chains visit the flops of one clock gate before the next, and hold repair may use delay cells. Route_05 needs 591.
      - run route_03 (``make clock_classes``), hold buffer columns of ``runs/runs.csv``
    * - R23
-     - The tree left the ungated registers about 28 ps before the median gated branch, and the worst setup paths ran from gated registers into ungated ones. Route_02 ended at +0.7 ps.
+     - The tree left the ungated core registers about 23 ps before the median gated branch, and the worst setup paths ran from gated registers into ungated ones. Route_02 ended at +0.7 ps.
      - medium
-     - The built tree is evened out to 20 ps before repair, and setup repair aims 25 ps past zero. Route_05 ends at +46.2 ps.
+     - Setup repair aims 25 ps past zero, and the flow tries to even out the tree (kept only where it costs no setup slack, undone on route_05). Route_05 ends at +46.2 ps. The imbalance itself stays.
      - run route_03 (``make clock_report``)
    * - R24
      - The ECO's 8 ps hold margin rested on one miss, and an AHB input repaired to the margin lost 3.8 ps once its new wires were routed.

@@ -559,7 +559,7 @@ Clock trees
 
 The core clock enters on the west edge, and its tree root sits at the centre of the band. It drives about 27,000 flops and the 24 macros, with each macro's clock pin built early against its port registers (see Timing budget). The fabric clock enters on the north edge and clocks only the register interface and its side of the crossings, a few hundred flops under tier A.
 
-The tree builder balances gated branches against the ungated registers only coarsely, and it left those registers about 28 ps before the median gated branch, where the worst setup paths ended (run route_03). The flow therefore evens out the built tree to 20 ps before any repair. At route_05 the core tree is 331 ps deep at the slow corner with 25.5 ps of skew, and 207 ps with 20.6 ps at the fast corner.
+The tree builder balances gated branches against the ungated registers only coarsely, and it left the ungated core registers about 23 ps before the median gated branch, where the worst setup paths ended (run route_03). The flow tries to even out the built tree toward 20 ps and keeps the change only if it costs no setup slack; on route_05 it was undone, and setup repair aims 25 ps past zero instead. At route_05 the core tree is 331 ps deep at the slow corner with 25.5 ps of skew, and 207 ps with 20.6 ps at the fast corner.
 
 Status
 ------

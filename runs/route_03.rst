@@ -10,8 +10,8 @@ the RTL of commit ``0e4ca08``:
 - route_03: the outline alone, with the flow of route_02.
 - route_04: scan chains stitched by clock gate, and delay cells allowed in
   hold repair (commit ``86941c0``).
-- route_05: the tree evened out after it is built, setup repair aiming 25 ps
-  past zero, and the ECO in rounds at a hold margin of 5 ps.
+- route_05: setup repair aiming 25 ps past zero, a try at evening out the
+  built tree, and the ECO in rounds at a hold margin of 5 ps.
 
 ``make clock_classes`` (``flow/clock_classes.tcl``) reads the clock tree
 stage, names each hold buffer by the ends that it serves, then takes the hold
@@ -96,8 +96,10 @@ An end that needs 30 to 40 ps now takes one cell in place of three buffers.
 Cause: the setup loss
 ---------------------
 
-The tree of route_03 had ungated registers at 329 ps and the median gated
-branch at 350 ps (slow corner). The worst setup paths ran from a gated
+In route_04's tree the core registers without a clock gate arrived at about
+327 ps and the median gated branch at 350 ps (slow corner; the tree's root
+group also holds 31 ungated fabric registers, which are left out of that
+mean). The worst setup paths ran from a gated
 register into an ungated one, for example from ``u_merger.g_way[6]`` head to
 ``g_way[7]`` state, with the launch 58 ps after the capture once the 5%
 derates are counted. Route_02's deeper tree (399 ps) made the same skew and
@@ -151,11 +153,11 @@ tree, routing and ECO stages. Final figures are after the ECO, slow corner.
      - not run
      - 1,545
      - dropped: one gcell overflowed
-   * - tree evened out to 20 ps after it is built
+   * - tree evened out toward 20 ps after it is built
      - +21.9 ps
      - +33.7 ps
      - 760
-     - kept
+     - kept in the flow
    * - setup repair 25 ps past zero
      - +20.5 ps
      - +37.9 ps
@@ -169,10 +171,19 @@ tree, routing and ECO stages. Final figures are after the ECO, slow corner.
 
 The flow's routing stage stops at any gcell over capacity after the first
 global route, so the trials marked "not run" ended there. Evening out the
-tree (``repair_clock_tree -max_skew 20`` before the repairs) brings the
-ungated registers up to the gated ones. The setup aim of 25 ps covers the
-15 ps that the worst slack moved between the tree and the ECO in these runs.
-SLVT stays at 5.9% of the placed instances.
+tree (``repair_clock_tree -max_skew 20`` before the repairs) keeps a round
+only if it loses no setup slack. On route_04's placement it kept one round
+that changed 812 clock cells and gained 0.6 ps before repair. On route_05's
+placement, which the setup aim had changed, its round lost 3.4 ps and was
+undone, so route_05's tree stands as the builder made it and its gain comes
+from the setup aim alone. The aim of 25 ps covers the 15 ps that the worst
+slack moved between the tree and the ECO in these runs. The imbalance of the
+ungated registers is therefore not removed at its cause: the intended skew
+of the macro clocks (about 100 ps early) keeps the tree's skew far above
+the 20 ps bound, and a round judged by setup slack cannot trade against it.
+Sign-off's worst setup path on route_05 is a clock-gate enable inside the
+merge tree, no longer a gated-to-ungated path (runs/signoff_03.rst). SLVT
+stays at 5.9% of the placed instances.
 
 The ECO stage
 -------------
