@@ -75,7 +75,7 @@ The bounds on the reset pins are not in the views. ``core_rst_n`` and ``fabric_r
      - 2 ps
      - the view puts the port net's capacitance on its driver as one load, and leaves out the wire's own delay and its effect on the slew
 
-The next table gives the largest differences for the layout of run route_01 (view minus routed slack).
+On the hand-off of route_05 the check passes with 1,892 port checks at each corner. The next table gives the largest differences (view minus routed slack).
 
 .. list-table::
    :header-rows: 1
@@ -87,22 +87,22 @@ The next table gives the largest differences for the layout of run route_01 (vie
      - late output
      - early output
    * - slow
-     - -4.69 ps
-     - +0.01 ps
-     - +1.20 ps
-     - -1.20 ps
+     - -0.12 ps
+     - -0.01 ps
+     - +0.93 ps
+     - -1.00 ps
    * - typical
-     - -2.68 ps
-     - +0.01 ps
-     - -0.57 ps
-     - -0.86 ps
+     - -0.08 ps
+     - -0.01 ps
+     - +0.63 ps
+     - -0.88 ps
    * - fast
-     - -1.86 ps
+     - -0.07 ps
      - +0.01 ps
-     - -0.50 ps
-     - -0.71 ps
+     - +0.71 ps
+     - -0.69 ps
 
-Inputs agree to 0.01 ps, except ``s_axis_trace_tvalid``, whose setup the views give up to 4.69 ps worse than the routed netlist. We have not found why. Outputs agree to 1.2 ps, because every port is registered next to its pin and the port nets are short. Before the clock-to-output arcs were scaled, the views gave every output 10 to 28 ps too much slack at the slow corner and 6 to 17 ps at the fast corner.
+Inputs agree to 0.12 ps and outputs to 1.0 ps, because every port is registered next to its pin and the port nets are short.
 
 Estimates
 ---------
@@ -110,7 +110,7 @@ Estimates
 The SRAM macro has a typical view only, and the slow and fast corners use it with a 10% derate. These parts of the hand-off therefore rest on that view and are estimates:
 
 - every path into and out of a macro when the block is timed at the slow or fast corner from the netlist, the SPEF and either SDC
-- the minimum period of ``core_clk`` in ``cavern_mts_slow.lib`` and ``cavern_mts_fast.lib`` whenever the block's worst internal path runs through a macro. In route_01 it did at the fast corner (478.5 ps, from a read into ``rdata_q``) and did not at the slow corner
+- the minimum period of ``core_clk`` in ``cavern_mts_slow.lib`` and ``cavern_mts_fast.lib`` whenever the block's worst internal path runs through a macro. In route_05 it does at the fast corner (419.1 ps, from a macro read into ``rdata_q``) and does not at the slow corner (667.8 ps, inside the merger)
 - hold at the macro inputs at the fast corner, which rests on the macro's 50 ps of input hold
 
 No port arc of the views passes through a macro, because every port is registered next to its pin. The typical view and the GDS do not depend on the estimate, but the GDS has no layout inside the macros.
@@ -127,27 +127,27 @@ The copy is made beside the target and replaces it only once it has passed, and 
 Checks
 ------
 
-``make handoff_checks`` runs three checks on the hand-off. Each was seen to fail on a hand-edited copy of its input, as listed.
+``make handoff_checks`` runs three checks on the hand-off. Each was seen to fail on a hand-edited copy of its input, as listed. All three pass on the hand-off of route_05, in the project's build and in the clean build of sign-off run 3.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 40 26 12
+   :widths: 20 34 26 20
 
    * - target
      - checks
      - seen to fail on
-     - time
+     - result on route_05
    * - ``check_abstract``
      - ``SIZE`` against the outline, obstructions over the whole L on M1 to M7, nothing inside the notch on any layer, each signal pin on its edge and layer and each port with a pin, the supply pins equal to the M7 straps of the routed DEF, no layer above M7
      - a copy of the LEF with six edits, one for each check, and the earlier abstract, whose obstructions listed the block's shapes one by one and left 2,300 to 29,800 um² of the L open on each layer
-     - 1.3 s
+     - 674 signal pins (326 west, 259 south, 89 north) and 54 straps each of VDD and VSS, nothing in the notch
    * - ``check_timing_model``
      - each view against the routed netlist, as above, each view's header against its corner's cells, and each SDC read at each corner
      - a copy of the slow view with one setup value 5 ps lower and 0.70 V in its header, the earlier views without the scaling of their clock-to-output arcs, and the earlier SDC, whose driving cells named the slow library
-     - 10 s
+     - 1,892 port checks a corner within the limits above, and each header with its corner's conditions
    * - ``check_layer_restriction``
      - the platform's routing layers and every file of the platform that the flow reads, the routed DEF, the LEF and the GDS, for any layer above M7
      - a copy of the platform with V7 and M8 in the technology LEF and an RC value for M8, a copy of the DEF with one M8 strap, and a copy of the GDS with one M8 shape
-     - 18 s
+     - routing layers M1 to M7, and no upper layer in the 137 platform files that the flow reads, the DEF, the LEF or the GDS
 
-The times are for the layout of run route_01 on 4 threads. The standard cells' own layouts in the platform are checked only where the merged GDS uses them.
+The standard cells' own layouts in the platform are checked only where the merged GDS uses them.

@@ -3,12 +3,12 @@ Cavern-MTS integration
 
 Cavern-MTS sorts a zkVM memory trace one chunk at a time and returns one checked row per record. It is a hard block, built flat on ASAP7 with the metal stack cut to M7, and the accelerator carries eight copies of it beside the NTT and hash engines. Every signal port is registered next to its pin, which keeps the paths at the block edge short. The ports, registers and protocols are specified in Cavern-MTS interface.
 
-Figures name the run that made them, by the names of the project's run table. Run route_02 is the second full pass to GDS, built from a clean checkout of commit ``d71ae75``, and sign-off run 2 judged that layout. The block is not signed off yet (see Open items).
+Figures name the run that made them, by the names of the project's run table. Run route_05 is the layout on the present outline. Sign-off run 3 rebuilt it from a clean clone of commit ``bbee7c1``, with the same flow figures, and judged it. That run passed 26 checks and left the mutant bar open (83.3% of 30 caught, against 85%), because it ran the bench of ``bbee7c1``. The next sign-off run takes the new bench. The block is not signed off yet (see Open items).
 
 Outline
 -------
 
-The outline is an L whose north-east quarter is left to the hash engine. The sizes below are those of the layout settings at commit ``bbf6f6c``, which resized the box to 62% of the L. Run route_02 and sign-off run 2 were made on the earlier box of 343.98 by 312.93 um (notch corner at 172.0, 156.2 um), and the figures on this page that come from them belong to that box.
+The outline is an L whose north-east quarter is left to the hash engine. The sizes below are those of the layout settings at commit ``bbf6f6c``, which resized the box to 62% of the L, and of route_05, which was built on them.
 
 .. list-table::
    :header-rows: 1
@@ -31,16 +31,16 @@ The outline is an L whose north-east quarter is left to the hash engine. The siz
    * - routing layers
      - M1 to M7
 
-Tier A stands along the north edge of the west leg, tier B along its south edge and tier C along the south edge of the south-east leg, abutting tier B. Each tier is 173.0 um long and has four channels of about 9.8 um between its macros. The logic fills the band between the tiers, from y = 84 um up to 230.28 um in the west leg and up to the notch in the south-east leg. With the 16,882 um² of cells and taps that place_01 measured after the scan swap and 33,708 um² of macros, this L is at 62.0%, the utilization that the specification sizes the outline for. The earlier box was at 62.7%.
+Tier A stands along the north edge of the west leg, tier B along its south edge and tier C along the south edge of the south-east leg, abutting tier B. Each tier is 173.0 um long and has four channels of about 9.8 um between its macros. The logic fills the band between the tiers, from y = 84 um up to 230.28 um in the west leg and up to the notch in the south-east leg. With the 16,890 um² of cells and taps that route_05 has after the scan swap and 33,708 um² of macros, this L is at 62.02%, the utilization that the specification sizes the outline for. Sign-off run 3 measured the die at 108,751 um², inside its goal of 107,900 to 109,700 um².
 
-In our database the notch carries a placement blockage and an obstruction on each layer, which keep our cells and wires out. The abstract written by the flow from commit ``28d48b4`` on blocks both legs of the L on M1 to M7 and leaves the notch free on all layers. It still gives the bounding box as the block's ``SIZE`` and has no ``OVERLAP`` shape for the L. A top-level placer that checks overlaps will therefore see the hash engine overlap the block, and the notch corner (173.016, 157.28) must be given to the top-level tools as an allowed overlap. The abstract also has no ``SYMMETRY`` statement, and the block is placed as drawn, with the notch at its north-east corner.
+In our database the notch carries a placement blockage and an obstruction on each layer, which keep our cells and wires out. The abstract written by the flow from commit ``28d48b4`` on blocks both legs of the L on M1 to M7 and leaves the notch free on all layers. The abstract of route_05 still gives the bounding box as the block's ``SIZE`` and has no ``OVERLAP`` shape for the L. A top-level placer that checks overlaps will therefore see the hash engine overlap the block, and the notch corner (173.016, 157.28) must be given to the top-level tools as an allowed overlap. The abstract also has no ``SYMMETRY`` statement, and the block is placed as drawn, with the notch at its north-east corner.
 
 Nothing can route over the block. The product's stack ends at M7, and the block uses all of M1 to M7 for its wiring and grid, so top-level wires go around the L.
 
 Pins
 ----
 
-The north and south pins are set one per track step from the given start, in dictionary order of the port names. ``ahb_haddr[0]`` and ``m_axis_row_tdata[0]`` come first, ``irq`` and ``m_axis_row_tvalid`` last. The west pins are spread by the pin placer inside their range, and their order and exact positions change from run to run. Take each pin's position from the abstract of the delivered run. The rules below are those of commit ``bbf6f6c``, and the spans are read off the abstract of route_02, on the earlier box.
+The north and south pins are set one per track step from the given start, in dictionary order of the port names. ``ahb_haddr[0]`` and ``m_axis_row_tdata[0]`` come first, ``irq`` and ``m_axis_row_tvalid`` last. The west pins are spread by the pin placer inside their range, and their order and exact positions change from run to run. Take each pin's position from the abstract of the delivered run. The rules below are those of commit ``bbf6f6c``, and the spans (pin centres) are read off the abstract of route_05.
 
 .. list-table::
    :header-rows: 1
@@ -51,25 +51,25 @@ The north and south pins are set one per track step from the given start, in dic
      - ports
      - pins
      - track step and start
-     - span (route_02)
+     - span (route_05)
    * - west
      - M4
      - ``s_axis_trace_*``, ``core_clk``, ``core_rst_n``, ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]``
      - 326
-     - chosen by the pin placer within y = 92 to 221 um (0.096 um or more apart in route_02)
+     - chosen by the pin placer within y = 92 to 221 um (0.096 um or more apart in route_05)
      - y = 92.17 to 220.91 um
    * - south
      - M5
      - ``m_axis_row_*``
      - 259
-     - every 8th track (0.384 um) from x = 173 um (172 um in route_02)
-     - x = 172.04 to 271.12 um
+     - every 8th track (0.384 um) from x = 173 um
+     - x = 173.20 to 272.27 um
    * - north
      - M5
      - ``ahb_*``, ``irq``, ``fabric_clk``, ``fabric_rst_n``
      - 89
      - every 4th track (0.192 um) from x = 70 um
-     - x = 70.09 to 86.99 um
+     - x = 70.09 to 86.99 um, at y = 314.28 um
    * - all
      - M7
      - ``VDD``, ``VSS``
@@ -77,7 +77,7 @@ The north and south pins are set one per track step from the given start, in dic
      - see Supply
      -
 
-On the present box the rules give x = 173.20 to 272.27 um for the row pins and move the north pins to y = 314.28 um, with the same x (derived, since the run table holds no layout on this box yet). The south and north pins lie on M5 above tiers C and A, which block only M1 to M4. The row pins stand on every eighth track because at every fourth their 258 wires overflowed M2 where they meet the logic at the top edge of the tiers (in a first try of route_01 and of route_02). The routed copy of route_01 still has them on every fourth track, at x = 147.08 to 196.62 um, and must not be used for pin positions.
+The south and north pins lie on M5 above tiers C and A, whose macros block only M1 to M4. The row pins stand on every eighth track because at every fourth their 258 wires overflowed M2 where they meet the logic at the top edge of the tiers (in a first try of route_01 and of route_02).
 
 Clocks
 ------
@@ -91,23 +91,23 @@ Clocks
      - ``shift``
      - uncertainty, setup and hold
      - pin
-     - mean arrival at the registers, SS / TT / FF (sign-off run 2)
+     - mean arrival at the registers, SS / TT / FF (sign-off run 3)
    * - ``core_clk``
      - 714 ps (1.40 GHz)
      - 10 ns
      - 21 ps, 8 ps
      - west, M4
-     - 377.6 / 287.8 / 237.2 ps
+     - 333.9 / 254.9 / 210.4 ps
    * - ``fabric_clk``
      - 2.0 ns
      - 10 ns
      - 60 ps, 8 ps
      - north, M5
-     - 142.4 / 106.3 / 85.6 ps
+     - 149.7 / 111.1 / 89.8 ps
 
-The two clocks are asynchronous to each other, and all crossings between them lie inside the block. Sign-off run 2 measured 41.4 ps of skew, and at most 29.9 ps of slew at the register clock pins at the typical corner.
+The two clocks are asynchronous to each other, and all crossings between them lie inside the block. Sign-off run 3 measured 25.4 ps of skew on ``core_clk`` at the slow corner, and at most 30.4 ps of slew at the register clock pins at the typical corner. The port registers lie close to the mean arrival at every corner, within 11.0 ps for ``core_clk`` and 1.7 ps for ``fabric_clk`` (sign-off run 3), against the 5% of the period that sign-off allows.
 
-The port budgets count from the mean arrival at the registers, not from the clock pin. The top level must therefore deliver each clock to the block's pin earlier than to the partner registers by about that insertion, so that both see the same edge. For example, the slow view of route_01 has ``m_axis_row_tvalid`` change at its pin 530 to 550 ps after the edge at ``core_clk`` at light load (late arcs). With route_01's mean insertion of 317 ps at the slow corner, that is about 210 to 230 ps after the edge at the registers, inside the 394 ps that the 320 ps output budget leaves.
+The port budgets count from the mean arrival at the registers, not from the clock pin. The top level must therefore deliver each clock to the block's pin earlier than to the partner registers by about that insertion, so that both see the same edge. For example, the slow view of route_05 has ``m_axis_row_tvalid`` change at its pin 506 to 545 ps after the edge at ``core_clk`` at the lightest load of its table (late arcs). With the mean arrival of 333.9 ps at the slow corner (sign-off run 3), that is about 170 to 210 ps after the edge at the registers, inside the 394 ps that the 320 ps output budget leaves.
 
 Resets
 ------
@@ -183,13 +183,13 @@ The budgets are the specification's. They count from the mean arrival of the clo
 Supply
 ------
 
-The supply pins are the M7 straps of the block's mesh, 0.544 um wide, with VDD and VSS in pairs 6.4 um apart (VSS centred at x = 1.60 + 6.4k um and VDD at x = 2.24 + 6.4k um, for k = 0 to 53). In the west leg 27 pairs run the full height. In the south-east leg 27 pairs run from the south edge to just short of the notch (y = 156.13 um in route_02). In the abstract of route_02 all straps reach 9 nm past the south edge (y = -0.009 um), and those of the west leg as far past the north edge, which a strict boundary check at the top level will flag. No lower layer is a pin, and the top level must not connect to the grid anywhere else.
+The supply pins are the M7 straps of the block's mesh, 0.544 um wide, with VDD and VSS in pairs 6.4 um apart (VSS centred at x = 1.60 + 6.4k um and VDD at x = 2.24 + 6.4k um, for k = 0 to 53). In the west leg 27 pairs run the full height. In the south-east leg 27 pairs run from the south edge to just short of the notch (y = 157.21 um in route_05). In the abstract and the final DEF of route_05 all straps reach 9 nm past the south edge (y = -0.009 um), and those of the west leg as far past the north edge (y = 314.289 um), which a strict boundary check at the top level will flag. No lower layer is a pin, and the top level must not connect to the grid anywhere else.
 
-The specification allows a static drop of 3% of the typical supply on each rail, 21 mV of 0.7 V. Sign-off run 2 found 0.63% (4.4 mV) on VDD and 0.66% (4.6 mV) on VSS, with 5 mW for each of the 24 macros and the activity of the workload run. That analysis feeds every M7 strap along its whole length, so these figures are the block's share. The top level holds the rest, 2.37% (16.6 mV) on VDD and 2.34% (16.4 mV) on VSS, from its supply to all points of the straps.
+The specification allows a static drop of 3% of the typical supply on each rail, 21 mV of 0.7 V. Sign-off run 3 found 0.61% (4.3 mV) on VDD and 0.69% (4.8 mV) on VSS, with 5 mW for each of the 24 macros and the activity of the workload run. That analysis feeds every M7 strap along its whole length, so these figures are the block's share. The top level holds the rest, 2.39% (16.7 mV) on VDD and 2.31% (16.2 mV) on VSS, from its supply to all points of the straps.
 
-The straps must therefore be fed along their length, not only at their ends. With no layer above M7, the top level cannot reach the straps from above with a grid of its own, and how they are to be fed along their length is not settled (see Open items). A rough estimate shows why end feeding is not enough. With the flow's RC table for M7 (12.5 ohm per um of minimum-width wire, or about 0.74 ohm per um of strap) and the 335 mA that the block draws on the workload run at 0.7 V, a west-leg strap fed at both ends alone drops well over 0.1 V at its middle, several times the whole 3%. No run has analysed such a feed.
+The straps must therefore be fed along their length, not only at their ends. With no layer above M7, the top level cannot reach the straps from above with a grid of its own, and how they are to be fed along their length is not settled (see Open items). A rough estimate shows why end feeding is not enough. With the flow's RC table for M7 (12.5 ohm per um of minimum-width wire, or about 0.74 ohm per um of strap) and the 334 mA that the block draws on the workload run at 0.7 V, a west-leg strap fed at both ends alone drops well over 0.1 V at its middle, several times the whole 3%. No run has analysed such a feed.
 
-The block draws 234.2 mW on the workload run at the typical corner, 214.0 mW of it in the macros (sign-off run 2).
+The block draws 233.8 mW on the workload run at the typical corner, 214.0 mW of it in the macros (sign-off run 3).
 
 Timing views
 ------------
@@ -208,31 +208,33 @@ The Liberty views are models of the routed block in ``func`` mode, one per corne
    * - slow
      - SS
      - 0.63 V, 100 C
-     - +17.3 / +13.0 ps
-     - +517.6 / +13.0 ps
+     - +50.4 / +16.0 ps
+     - +502.6 / +16.0 ps
    * - typical
      - TT
      - 0.70 V, 25 C
-     - +173.4 / +9.1 ps
-     - +561.4 / +9.1 ps
+     - +179.6 / +9.5 ps
+     - +561.3 / +9.5 ps
    * - fast
      - FF
      - 0.77 V, 0 C
-     - +218.6 / +2.7 ps
-     - +588.1 / +2.7 ps
+     - +215.3 / +2.0 ps
+     - +589.4 / +2.0 ps
 
-The slacks are those of sign-off run 2 on the flat layout. The views carry the block's derates, so a top level that derates its cells should leave the block's instance out. They do not carry the bounds on the reset pins, and there is no ``shift`` view. The top level times the scan ports in ``shift`` from the netlist, the parasitics and the ``shift`` SDC. How closely the views follow the routed netlist is given in Cavern-MTS hand-off, section Timing models. The kit has a single set of extraction rules, and sign-off found the same 254.8 pF of wire capacitance at each corner (sign-off run 2).
+The slacks are those of sign-off run 3 on the flat layout of route_05. The views carry the block's derates, so a top level that derates its cells should leave the block's instance out. They do not carry the bounds on the reset pins, and there is no ``shift`` view. The top level times the scan ports in ``shift`` from the netlist, the parasitics and the ``shift`` SDC. How closely the views follow the routed netlist is given in Cavern-MTS hand-off, section Timing models. The kit has a single set of extraction rules, and sign-off found the same 261.6 pF of wire capacitance at each corner (sign-off run 3).
 
 Because the ports are registered next to their pins, no arc of the views passes through a macro. The following rest on the typical-only SRAM view and are estimates:
 
 - the internal paths into and out of the macros at the slow and fast corners, including the crossbar and the read registers placed near it
-- hold at the macro inputs, met by building each macro clock early, 51 to 70 ps ahead of its port registers at the fast corner (route_02), against the 40 ps that the view's 50 ps of input hold asks for
+- hold at the macro inputs, met by building each macro clock early, 52 to 64 ps ahead of its port registers at the fast corner (route_05), against the 40 ps that the view's 50 ps of input hold asks for
 - the 214 mW of macro power, which is the specification's 5 mW a macro, and the drop figures under Supply that use it
+
+Sign-off run 3 did not judge SRAM timing beyond the typical-only view.
 
 Scan
 ----
 
-Scan is full, with 16 chains stitched after global placement. Since commit ``86941c0`` a chain runs through the flops of one clock gate before it moves to the next, and route_02 still had them stitched by location alone. The chains shift with ``scan_en`` high and both clocks at 100 MHz. Chains 0 to 14 hold the ``core_clk`` flops and chain 15 the ``fabric_clk`` flops, so no chain crosses a domain. All scan ports are on the west edge.
+Scan is full, with 16 chains stitched after global placement. Since commit ``86941c0`` a chain runs through the flops of one clock gate before it moves to the next, and route_05 is stitched that way. The chains shift with ``scan_en`` high and both clocks at 100 MHz. Chains 0 to 14 hold the ``core_clk`` flops and chain 15 the ``fabric_clk`` flops, so no chain crosses a domain. All scan ports are on the west edge.
 
 .. list-table::
    :header-rows: 1
@@ -240,7 +242,7 @@ Scan is full, with 16 chains stitched after global placement. Since commit ``869
 
    * - chains
      - clock
-     - flops (route_02)
+     - flops (route_05)
      - output
    * - 0 to 13
      - ``core_clk``
@@ -255,14 +257,14 @@ Scan is full, with 16 chains stitched after global placement. Since commit ``869
      - 209
      - inverted
 
-The scan flops (SDFH) have only an inverting output, and each one inverts what it shifts. A chain of odd length returns its input inverted and a chain of even length returns it unchanged. All 16 chains of route_02 are odd. The lengths come from the chain report of each layout and can change with the next one, and the netlist holds the order. A full load of route_02 takes 1,977 shift cycles, or 19.8 us at 100 MHz. The scan shift simulation passed through every chain of route_02.
+The scan flops (SDFH) have only an inverting output, and each one inverts what it shifts. A chain of odd length returns its input inverted and a chain of even length returns it unchanged. All 16 chains of route_05 are odd. The lengths come from the chain report of each layout and can change with the next one, and the netlist holds the order. A full load of route_05 takes 1,977 shift cycles, or 19.8 us at 100 MHz. The scan shift simulation of the placed netlist of route_05 passed through every chain, each returning its input inverted.
 
-``scan_en`` reaches 30,249 scan flops and clock gates (route_02) and is not timed in either mode. The tester must let it settle before the first shift edge and before the capture edge. No run gives that settling time.
+``scan_en`` reaches 30,249 scan flops and clock gates (route_05) and is not timed in either mode. The tester must let it settle before the first shift edge and before the capture edge. No run gives that settling time.
 
 Hand-off
 --------
 
-``make handoff`` writes the files below into ``build/cavern_mts/handoff`` from the finished layout of one run, and removes any other file there. The names are those of the hand-off rules at commit ``28d48b4``. What each file holds, and the checks run on it, are given in Cavern-MTS hand-off, which goes with the files as ``README.rst``.
+``make handoff`` writes the files below into ``build/cavern_mts/handoff`` from the finished layout of one run, and removes any other file there. The names are those of the hand-off rules at commit ``28d48b4``. What each file holds, and the checks run on it, are given in Cavern-MTS hand-off, which goes with the files as ``README.rst``. The hand-off of route_05 passes all three of those checks.
 
 .. list-table::
    :header-rows: 1
@@ -299,9 +301,5 @@ Hand-off
 Open items
 ----------
 
-- The block is not signed off. Sign-off run 2 passed 26 checks and failed one, the mutant bar (83.3% of 30 caught, against 85%). The five survivors change timing inside the 6,400-cycle chunk rate, a busy term of one cycle, a reset value that is overwritten before use and a start bit that is always zero, and no test at the ports was found for any of them.
-- The final layout has 114,247 instances (route_02) against the specification's about 85,000. ``SORT_BLOCK`` stayed at 16 as the nearer of the two sizes, and the network alone is about 37,000 cells.
-- The run table holds no layout on the box of commit ``bbf6f6c`` yet. The pin spans, strap ends, clock arrivals, slacks and drop on this page come from route_02 and sign-off run 2 on the earlier box, and the next recorded run will move them.
-- The static drop has not been analysed with the accelerator's real feed of the M7 straps, and the stack leaves no layer above M7 to feed them along their length (see Supply).
-- SRAM timing beyond the typical-only view has not been judged.
-- The hand-off in its present form has been made and checked on the layout of route_01 only (Cavern-MTS hand-off, section Checks).
+- The final layout has 99,922 placed instances (sign-off run 3, layout route_05) against the specification's about 85,000. ``SORT_BLOCK`` stayed at 16 as the nearer of the two sizes. Synthesis of the RTL of ``0e4ca08`` gives 87,726 cells, and the network alone is about 40,000 (Cavern-MTS plan, section Measured size).
+- The static drop has not been analysed with the accelerator's real feed of the M7 straps, and the stack leaves no layer above M7 to feed them along their length (see Supply, and Cavern-MTS design review, R26).
