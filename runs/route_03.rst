@@ -240,7 +240,7 @@ each mode and corner and writes the figures below to ``runs/runs.csv``.
      - 
      - 110,839
      - 100,153
-     - 99,921
+     - 99,922
 
 Insertion and skew are the same in func and shift, because the gates pass
 the clock unchanged in both. The 591 hold buffers of route_05 are 2% of the

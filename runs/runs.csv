@@ -6,4 +6,4 @@ route_01,final (GDS),16,105555,,29858,391,4.9,,39.5,0,3.7,0,0,route_01.rst,317,,
 route_02,final (GDS),16,114247,,29858,391,5.8,,0.7,0,5.3,0,0,route_02.rst,399.3,250.8,,,7557,4273,4630
 route_03,final (GDS),16,110839,,29858,391,,,12.9,0,7.8,0,0,route_03.rst,,,,,7650,1694,4189
 route_04,final (GDS),16,100153,,29858,391,,,28.0,0,6.7,0,0,route_03.rst,336.4,205.2,25.5,21.4,690,459,186
-route_05,final (GDS),16,99921,,29858,391,4.8,,46.2,0,5.1,0,0,route_03.rst,331.3,207.0,25.5,20.6,506,33,52
+route_05,final (GDS),16,99922,,29858,391,4.8,,46.2,0,5.1,0,0,route_03.rst,331.3,207.0,25.5,20.6,506,33,52

@@ -7,7 +7,7 @@ and the hand-off views, the own checks (``check_final``, ``xcheck``,
 ``model``, every hand-off check), then the sign-off command. This is the
 layout of run route_05 on the outline at 62% of the L. The flow's figures in
 the clean build were the same as in the working tree (setup +46.2 ps, hold
-+5.1 ps, 99,921 cells). The whole target took 98 minutes, 86 of them in the
++5.1 ps, 99,922 cells). The whole target took 98 minutes, 86 of them in the
 sign-off command. Verdict: SIGNOFF OPEN, 26 checks passed, and the one open
 item is the mutant bar, which ``signoff/pending`` listed. The lock check read
 N/A, as the clone lay outside the project's usual place. The figures went to
