@@ -9,6 +9,13 @@ SCAN_LIBS = $(foreach group,AO INVBUF OA SIMPLE SEQ,$(foreach flavor,LVT SLVT,\
   $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(flavor)_SS_nldm_*.lib*)))
 SCAN_LEFS = $(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_*.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_*.lef)
 
+# The placed netlist and the chain report come with the placement and scan stages
+$(SCAN_NETLIST): $(LAYOUT_DIR)/5_place.odb
+	@test -f $@
+
+$(SCAN_CHAINS): $(LAYOUT_DIR)/4_scan.odb
+	@test -f $@
+
 # Cell models
 $(SCAN_MODELS): flow/scan_models.py $(PLATFORM_STAMP)
 	@mkdir -p $(SCAN_DIR)
