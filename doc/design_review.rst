@@ -175,4 +175,4 @@ Status
 
 The bench rows are closed by the nine testbench runs, which pass on the frozen RTL in sign-off runs 1 and 2: R1, R2, R10 (random), R3 (reset_handshake), R4 and R5 (reset_core), R6 (reset_core and reset_fabric), R8 and R20 (workload, ``chunk_cycles`` 6,224 against 6,400), R15, R18 and R19 (errors) and R17 (reset_fabric). R7 is closed for ``SORT_BLOCK`` = 16 by the workload run; its floorplan half does not arise, because 16 was kept. R9 is now enforced by the workload run, which fails unless the rows of every chunk leave one cycle apart. The run rows are closed by their records: R11 by route_01 (every macro clock leads its port registers by 46 to 59 ps at the fast corner), R12 by place_01 (62.7% of the L, see Cavern-MTS plan, section Status), R13 by synth_01 and place_01, R14 by place_01 (placed WNS +64 ps), and R16 by the scan shift simulation, which takes each chain's polarity from its length.
 
-R21 to R24 are closed by runs route_03 and route_05 and by sign-off run 3 on route_05: 62.02% of the L inside the outline goal, 591 hold buffers, and setup +50.4 ps and hold +2.0 ps at sign-off. R25 is closed by ``make handoff_checks``, which passes on route_05. R26 stays open and is listed among the open items of Cavern-MTS integration. R27 to R31 are closed by the bench runs named in their rows, which pass on the RTL of ``0e4ca08`` with the interface as revised for R31.
+R21 to R24 are closed by runs route_03 and route_05 and by sign-off runs 3 and 4 on route_05: 62.02% of the L inside the outline goal, 591 hold buffers, and setup +50.4 ps and hold +2.0 ps at sign-off. R25 is closed by ``make handoff_checks``, which passes on route_05. R26 stays open and is listed among the open items of Cavern-MTS integration. R27 to R31 are closed by the bench runs named in their rows, which pass on the RTL of ``0e4ca08`` with the interface as revised for R31, and sign-off run 4 ran the sign-off list of them (16 bench items, mutants 86.7%).

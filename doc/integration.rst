@@ -3,7 +3,7 @@ Cavern-MTS integration
 
 Cavern-MTS sorts a zkVM memory trace one chunk at a time and returns one checked row per record. It is a hard block, built flat on ASAP7 with the metal stack cut to M7, and the accelerator carries eight copies of it beside the NTT and hash engines. Every signal port is registered next to its pin, which keeps the paths at the block edge short. The ports, registers and protocols are specified in Cavern-MTS interface.
 
-Figures name the run that made them, by the names of the project's run table. Run route_05 is the layout on the present outline. Sign-off run 3 rebuilt it from a clean clone of commit ``bbee7c1``, with the same flow figures, and judged it. That run passed 26 checks and left the mutant bar open (83.3% of 30 caught, against 85%), because it ran the bench of ``bbee7c1``. The next sign-off run takes the new bench. The block is not signed off yet (see Open items).
+Figures name the run that made them, by the names of the project's run table. Run route_05 is the layout on the present outline. Sign-off run 3 rebuilt it from a clean clone of commit ``bbee7c1``, with the same flow figures, and judged it with the older testbench (mutant bar open at 83.3%). Sign-off run 4, release 1.0, rebuilt it again from a clean clone of commit ``50229d6`` with the same stage figures and ended in SIGNOFF PASS with the new testbench (mutants 86.7%). Its physical figures are those of run 3, which this page quotes. The project's own instance target stays open (see Open items).
 
 Outline
 -------

@@ -7,3 +7,7 @@ route_02,final (GDS),16,114247,,29858,391,5.8,,0.7,0,5.3,0,0,route_02.rst,399.3,
 route_03,final (GDS),16,110839,,29858,391,,,12.9,0,7.8,0,0,route_03.rst,,,,,7650,1694,4189
 route_04,final (GDS),16,100153,,29858,391,,,28.0,0,6.7,0,0,route_03.rst,336.4,205.2,25.5,21.4,690,459,186
 route_05,final (GDS),16,99922,,29858,391,4.8,,46.2,0,5.1,0,0,route_03.rst,331.3,207.0,25.5,20.6,506,33,52
+signoff_01,sign-off (route_01),16,105555,,29858,391,4.9,,46.9,0,-0.5,,0,signoff_01.rst,,,,,,,
+signoff_02,sign-off (route_02),16,114247,,29858,391,5.8,,17.3,0,2.7,,0,signoff_02.rst,,,41.4,,,,
+signoff_03,sign-off (route_05),16,99922,,29858,391,4.8,18070,50.4,0,2.0,,0,signoff_03.rst,333.9,210.4,25.4,,506,33,52
+signoff_04,sign-off (route_05) release 1.0,16,99922,,29858,391,4.8,18070,50.4,0,2.0,,0,signoff_04.rst,333.9,210.4,25.4,,506,33,52

@@ -8,7 +8,7 @@ cavern_mts,exceptions,10
 cavern_mts,hold_slack_ns,0.001969
 cavern_mts,max_delays_ns,2.714
 cavern_mts,period_ns,0.714
-cavern_mts,power_mw,233.795
+cavern_mts,power_mw,233.836
 cavern_mts,setup_slack_ns,0.050432
 cavern_mts,synth_cells,87702
 cavern_mts,timed_endpoints,125554

@@ -11,52 +11,79 @@ slow corner.
 
 ![Routed block](doc/images/cavern_mts_routed.png)
 
-**Status: not signed off.** The RTL is frozen at commit `df03353`. Every stage
-runs at full size to GDS in about ten minutes. The second whole sign-off run,
-from a clean checkout of commit `d71ae75`, passed 26 checks and failed one:
-the mutant bar (83.3% of 30 caught, against 85%). That miss, the instance count
-(114,247 against the specification's "about 85,000", since the bitonic network
-alone is about 37,000 cells at `SORT_BLOCK` = 16) and the utilization of the L
-(62.7% against 62%) stand in `signoff/pending`.
+**Status: signed off, release 1.0.** Sign-off run 4, made by `make signoff`
+from a clean checkout of commit `50229d6`, ended in SIGNOFF PASS for
+`cavern_mts`, with all 28 checks passed in func and shift at every corner and
+the outline goal in (runs/signoff_04.rst). The project's own instance target
+stays open in `signoff/pending` (see Open).
 
 ## Targets and measured results
 
-Figures from the second whole sign-off run (runs/signoff_02.rst, clean
-checkout of commit `d71ae75`, layout of run route_02) unless the row names
-another run. Own checks are the project's scripts named in the last column.
+Figures from sign-off run 4 (release 1.0, clean checkout of commit `50229d6`,
+layout of run route_05) unless the row names another run. Own checks are
+the project's scripts named in the last column.
 
 | target (block implementation specification) | limit | measured | from |
 |---|---|---|---|
-| core_clk at SS, 0.63 V, 100 C | 714 ps, setup slack ≥ 0 | +17.3 ps | sign-off slack |
-| fabric_clk | 2.0 ns | met (slack > 500 ps) | sign-off slack |
-| hold, every mode and corner | ≥ 0 | +2.7 ps | sign-off slack |
-| uncertainty, port budgets, derates | 21/60/8 ps, 290/320 ps, 1.0 ns | as specified | sign-off sdc (21 of 21) |
+| core_clk at SS, 0.63 V, 100 C | 714 ps, setup slack ≥ 0 | +50.4 ps | sign-off slack |
+| fabric_clk | 2.0 ns | met (every endpoint has positive slack) | sign-off slack |
+| hold, every mode and corner | ≥ 0 | +2.0 ps (func, FF) | sign-off slack |
+| uncertainty, port budgets, derates | 21/60/8 ps, 290/320 ps, 1.0 ns | as specified | sign-off sdc |
 | modes | func and shift | both timed at SS, TT, FF | sign-off corners |
 | full scan, 16 chains | every chain shifts | 15 × ~1,977 + 209 flops, pass | `make scan_sim` |
-| clock gating | throughout | 391 clock gates | synthesis, runs/synth_01.rst |
-| SLVT share of instances | ≤ 25% | 5.8% | `make check_final` (route_02) |
-| outline, L at 1.1:1 with notch | 62% of the L | 343.98 × 312.93 µm, 62.7% | `make check_floorplan` |
-| pin edges | trace west, rows south, AHB and irq north | pass | `make check_floorplan` |
+| clock gating | throughout | 391 clock gates | synthesis |
+| SLVT share of instances | ≤ 25% | 4.8% | `make check_final` |
+| outline, L at 1.1:1 with notch | 62% of the L | 346.03 × 314.28 µm, 62.02% | `make check_floorplan`, sign-off goals |
+| pin edges | trace west, rows south, AHB and irq north | pass | `make check_floorplan`, `make check_abstract` |
 | layers | M1 to M7, no shape above M7 in the GDS | pass | sign-off routing, `make check_layers` |
-| grid share of tracks | M7 ≤ 30%, M6 ≤ 20% | 21.1%, 15.5% | `make grid_tracks` |
-| static IR drop, 5 mW a macro | ≤ 3% a rail | VDD 0.63%, VSS 0.66% | sign-off ir |
+| grid share of tracks | M7 ≤ 30%, M6 ≤ 20% | 21.0%, 15.4% | `make grid_tracks` |
+| static IR drop, 5 mW a macro | ≤ 3% a rail | VDD 0.61%, VSS 0.69% | sign-off ir |
 | chunk rate | ≤ 6,400 cycles | 6,224 | sign-off goals (workload run) |
-| instances | about 85,000 | 114,247 | sign-off placement |
+| instances | about 85,000 | 99,922 | sign-off placement |
 | SRAM macros | 24 | 24 | sign-off macros |
 | DRC, LVS | no class beyond a stock block's | pass | sign-off drc, lvs |
 | coverage | 90% lines and branches | 100%, 100% | sign-off coverage |
-| mutants | 85% all, 70% control | 83.3%, 90% | sign-off mutants |
+| mutants | 85% all, 70% control | 86.7%, 90% | sign-off mutants |
+| clock tree, core_clk at SS | | 334 ps, 25.4 ps skew; 591 hold buffers | sign-off clocks; run route_05 |
 | power on the workload run | | 234 mW (214 mW macros) | sign-off power |
 
 The IR figure feeds the M7 straps along their length, so it is the block's own
 share, and every path through an SRAM rests on its typical-only timing view.
 
+## Open
+
+`signoff/pending` lists what is not met:
+
+- instances: 99,922 placed against the specification's about 85,000.
+  `SORT_BLOCK` = 16 was kept as the nearer of the two sizes (run place_01),
+  and synthesis alone gives 87,726 cells (Cavern-MTS plan, section Measured
+  size).
+
+Design review row R26 is open as well: the IR drop analysis feeds every M7
+strap along its length, and how the top level feeds the straps with no layer
+above M7 is not settled (Cavern-MTS integration, section Supply).
+
+## Release 1.0
+
+Release 1.0 is the block as sign-off run 4 judged it: the RTL of commit
+`0e4ca08`, the flow of commit `50229d6`, and the hand-off that `make handoff`
+writes from it (GDS, LEF abstract, Liberty at slow, typical and fast, netlist,
+SPEF per corner, SDC per mode and the layer restriction script; see
+Cavern-MTS hand-off). What the chip team needs to place it is in Cavern-MTS
+integration. Commits after `50229d6` change only documents, records, a log
+excerpt, a comment of a check script and the make rules of CI and the scan
+check, and `make ci` passes on them. Figures that rest on the SRAM's typical-only
+timing view, and the IR drop, which feeds the M7 straps along their length,
+are estimates.
+
 ## Documents
 
 - `doc/plan.rst`: the plan, with the floorplan, clocking and the derived sizes and margins
 - `doc/interface.rst`: ports, records, rows, registers, resets and conflicts, the basis of the testbench
+- `doc/integration.rst`: what the chip team needs to place the block
+- `doc/handoff.rst`: the hand-off views and their checks
 - `doc/design_review.rst`: the review table
-- `runs/`: the run table (`runs/runs.csv`) and a record of each run that decided something
+- `runs/`: the run table (`runs/runs.csv`), the sign-off figures (`runs/signoff.csv`) and a record of each run that decided something
 - `tools/README.rst`: the synthesis, layout, simulation and equivalence tools, their versions and which one runs each step
 
 ## Building
@@ -69,26 +96,28 @@ committed.
 | command | what it does |
 |---|---|
 | `make ci` | the test command, run by CI (`.ci/run`) |
-| `make` | synthesis, floorplan, grid, scan, placement, clock tree, routing, ECO, GDS, hand-off views and the own checks |
-| `make signoff` | the above, then `signoff run signoff/cavern_mts.toml` |
+| `make` | synthesis, floorplan, grid, scan, placement, clock tree, routing, ECO, GDS, hand-off views, the picture and the own checks |
+| `make signoff` | the above, then `check_final`, `xcheck`, `model` and `signoff run signoff/cavern_mts.toml` (`SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`) |
 | `make bench`, `make model`, `make xcheck` | the testbench runs, the reference model on `tests/cases`, the four-state reset check |
 | `make scan_sim`, `make check_final`, `make layout-equiv` | scan shift through every chain, the landing check of the routed layout, equivalence of a layout netlist with the RTL |
-| `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC under `build/cavern_mts/handoff` |
+| `make handoff`, `make handoff_checks` | GDS, LEF, Liberty at slow, typical and fast, netlist, SPEF per corner, SDC per mode and the layer restriction script under `build/cavern_mts/handoff`, and the checks of the abstract, the timing views and the layer restriction |
+| `make clock_classes`, `make clock_report` | hold repair and near setup misses by path class, and core_clk insertion, skew and hold buffers per stage of the routed block |
+| `make unit-counts`, `make readme_picture` | the cell count by unit for the plan, and the picture above |
 
-`make ci` runs the sign-off command's lock, design, bench, coverage and mutant
-checks, the reference model and the four-state check, the whole flow at full
-size with its own checks, `check_final` (legal placement, connected supplies,
-routed nets, SLVT share, and no router marker or negative slack that
-`signoff/pending` does not list), equivalence of the final netlist with the RTL,
-and `signoff run --early` on the placed design. It takes about 40 minutes.
+`make ci` runs three groups side by side: the sign-off command's lock, design,
+bench, coverage and mutant checks; the reference model and the four-state
+check; and the flow at full size through routing and GDS with the own checks,
+`check_final` (legal placement, connected supplies, routed nets, SLVT share,
+and no router marker or negative slack that `signoff/pending` does not list),
+the abstract and layer restriction checks, equivalence of the final netlist
+with the RTL, and `signoff run --early` on the placed design. The picture and
+the timing views are left to `make`. On this machine `make ci` took 16
+minutes from a clean checkout of commit `a9b7623` with an empty `HOME`.
 
 ## RTL freeze
 
-The RTL was frozen at commit `df03353` after the first full pass. The outline
-that it fixes is the one the flow uses: a bounding box of 343.98 × 312.93 µm
-(107,642 µm²) with the north-east quarter above x = 172.0 µm and y = 156.2 µm
-left to the hash engine, so an L of 80,687 µm² (west leg 172.0 × 312.93 µm,
-south-east leg 171.98 × 156.2 µm). With the measured 16,882 µm² of cells and
-taps after the scan swap and 33,708 µm² of macros, the L is at 62.7%, against
-the 62% of the specification (doc/plan.rst, section Status). Later RTL changes
-need a reason from a report, a review or a failing test.
+The RTL was frozen at commit `df03353` after the first full pass. One change
+followed, with its reason in the commit: the continuity stages count toward
+`CORE_BUSY` (`0e4ca08`). The outline is fixed at 62% of the L from the
+freeze's measured areas (Cavern-MTS plan, section Status), and later RTL
+changes need a reason from a report, a review or a failing test.
