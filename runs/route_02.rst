@@ -1,7 +1,7 @@
 Second full pass: output buffers, hold margin and row pins
 ==========================================================
 
-Sign-off run 1 asked for three flow changes (runs/signoff_01.rst): a buffer on
+Sign-off run 1 asked for three flow changes (sign-off run 1): a buffer on
 outputs that share their net with logic, a larger hold margin in the ECO stage
 (5 to 8 ps), and, after the first try of those, the row pins spread out. The
 run was made from a clean checkout of commit ``d71ae75`` in a build folder of
@@ -56,7 +56,7 @@ different branches, with the launch 60 ps later than the capture. Hold repair
 then put buffers at both ends of that path. We did not find why this placement
 gave the deeper tree, and we did not try to recover it in this session.
 Sign-off run 2 on this layout passed slack in every mode and corner
-(runs/signoff_02.rst).
+(sign-off run 2).
 
 Own checks on this layout: ``check_floorplan`` (63.7% of the L placed, pins,
 macros, chains), ``grid_tracks`` (M6 15.5%, M7 21.1%), ``scan_sim``,

@@ -182,7 +182,7 @@ ungated registers is therefore not removed at its cause: the intended skew
 of the macro clocks (about 100 ps early) keeps the tree's skew far above
 the 20 ps bound, and a round judged by setup slack cannot trade against it.
 Sign-off's worst setup path on route_05 is a clock-gate enable inside the
-merge tree, no longer a gated-to-ungated path (runs/signoff_03.rst). SLVT
+merge tree, no longer a gated-to-ungated path (sign-off run 3). SLVT
 stays at 5.9% of the placed instances.
 
 The ECO stage

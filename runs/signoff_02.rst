@@ -50,9 +50,9 @@ to ``runs/signoff.csv``.
 
 The three fixes of run 1 held: the ECO's 8 ps hold margin cleared the scan
 end, the output buffers cleared the electrical check, and the record was
-written. The mutant bar is still missed, with the same five survivors (runs
-signoff_01.rst). Setup slack fell by 30 ps with the deeper clock tree of this
-layout (runs/route_02.rst).
+written. The mutant bar is still missed, with the same five survivors (sign-off
+run 1). Setup slack fell by 30 ps with the deeper clock tree of this
+layout (run route_02).
 
 Not judged: IR drop with the accelerator's real bump positions (the straps are
 fed along their length), and SRAM timing beyond its typical-only view, which

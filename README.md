@@ -14,7 +14,7 @@ slow corner.
 **Status: signed off, release 1.0.** Sign-off run 4, made by `make signoff`
 from a clean checkout of commit `50229d6`, ended in SIGNOFF PASS for
 `cavern_mts`, with all 28 checks passed in func and shift at every corner and
-the outline goal in (runs/signoff_04.rst). The project's own instance target
+the outline goal in (run record signoff_04). The project's own instance target
 stays open in `signoff/pending` (see Open).
 
 ## Targets and measured results
