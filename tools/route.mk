@@ -45,6 +45,14 @@ check_final: $(LAYOUT_DIR)/9_final.odb flow/check_final.tcl
 	$(LAYOUT_RUN) flow/check_final.tcl > $(LAYOUT_DIR)/logs/check_final.log 2>&1; status=$$?; \
 	grep -E '^check_final' $(LAYOUT_DIR)/logs/check_final.log; exit $$status
 
+# Settling of scan_en at every SE pin in shift timing, at every corner
+.PHONY: check_scan_enable
+check_scan_enable: $(LAYOUT_DIR)/9_final.odb $(LAYOUT_DIR)/9_final.spef flow/scan_enable.tcl flow/config.tcl \
+  $(SHIFT_SDC) constraints/common.sdc
+	mkdir -p $(LAYOUT_DIR)/logs
+	$(LAYOUT_RUN) flow/scan_enable.tcl > $(LAYOUT_DIR)/logs/scan_enable.log 2>&1; status=$$?; \
+	grep -E '^(scan_enable|Error)' $(LAYOUT_DIR)/logs/scan_enable.log; exit $$status
+
 # Timing views against the routed netlist: a session for each side and corner
 MODEL_CHECK_DIR := $(BUILD_DIR)/model_check
 MODEL_CHECK_INPUTS := $(addprefix $(HANDOFF_DIR)/$(DESIGN),.v _func.sdc _shift.sdc) \
