@@ -58,9 +58,13 @@ check_layer_restriction: $(PLATFORM_STAMP) $(FINAL_DEF) $(addprefix $(HANDOFF_DI
 	  $(FINAL_DEF) $(HANDOFF_DIR)/$(DESIGN).lef
 	python3 flow/check_layers.py $(HANDOFF_DIR)/$(DESIGN).gds $(KIT_LYT) $(TOP_LAYER)
 
-# The README's picture of the routed block, small enough to commit
+# The README's picture of the finished block, small enough to commit
 README_PICTURE := doc/images/cavern_mts_routed.png
+PICTURE_LEFS := $(addprefix $(PLATFORM_DIR)/lef/,asap7_tech_1x_201209.lef \
+  $(foreach flavor,L SL,asap7sc7p5t_28_$(flavor)_1x_220121a.lef) fakeram_256x128.lef)
 .PHONY: readme_picture
-readme_picture: $(FINAL_DEF) flow/picture.tcl
-	PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=$(CURDIR)/$(README_PICTURE) PICTURE_RESOLUTION=0.66 \
-	  QT_QPA_PLATFORM=offscreen $(OPENROAD_RUN) flow/picture.tcl > $(LAYOUT_DIR)/logs/readme_picture.log 2>&1
+readme_picture: $(FINAL_DEF) flow/readme_picture.py
+	klayout -zz -rd def_file=$(FINAL_DEF) -rd lefs="$(PICTURE_LEFS)" -rd out=$(README_PICTURE) \
+	  -r flow/readme_picture.py > $(LAYOUT_DIR)/logs/readme_picture.log 2>&1 \
+	  || { tail -20 $(LAYOUT_DIR)/logs/readme_picture.log; exit 1; }
+	tail -1 $(LAYOUT_DIR)/logs/readme_picture.log
