@@ -45,6 +45,18 @@ foreach row [$block getRows] {
   }
 }
 
+# Edge rows
+# A row on the south or north edge has its rail, and the rails of its cells,
+# centred on the outline, so half of them would lie outside. Those rows are
+# removed, and with them the grid's rails and vias on the edge.
+set die_top [expr {round($die_height * $dbu)}]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] == 0 || [$box yMax] == $die_top} {
+    odb::dbRow_destroy $row
+  }
+}
+
 # Macro tiers
 # Macro k holds bank k mod 8 of chunk buffer k div 8. In a tier the end macros
 # face inward and the six between stand back to back in pairs, so every pin

@@ -39,17 +39,44 @@ add_pdn_connect -grid sram -layers {M5 M6}
 
 pdngen
 
+# Strap ends
+# The generator runs the straps a few nanometres past the outline. They are
+# cut back to it, so that no strap or supply pin reaches past the block.
+set die [$block getDieArea]
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach sbox [$swire getWires] {
+      if {[$sbox isVia]} {
+        continue
+      }
+      set clipped [list [expr {max([$sbox xMin], [$die xMin])}] [expr {max([$sbox yMin], [$die yMin])}] \
+        [expr {min([$sbox xMax], [$die xMax])}] [expr {min([$sbox yMax], [$die yMax])}]]
+      if {$clipped eq [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]} {
+        continue
+      }
+      set layer [$sbox getTechLayer]
+      set shape [$sbox getWireShapeType]
+      set direction [$sbox getDirection]
+      odb::dbSBox_destroy $sbox
+      odb::dbSBox_create $swire $layer {*}$clipped $shape $direction
+    }
+  }
+}
+
 # Supply pins
 # Only the M7 straps are pins. The grid also leaves pin shapes where lower
 # layers reach the outline, and the top level must not connect there, so each
-# pin is rebuilt from its M7 shapes alone.
+# pin is rebuilt from its M7 shapes alone, cut back to the outline like the
+# straps.
 foreach net_name {VDD VSS} {
   foreach bterm [[$block findNet $net_name] getBTerms] {
     foreach bpin [$bterm getBPins] {
       set shapes {}
       foreach box [$bpin getBoxes] {
         if {[[$box getTechLayer] getName] eq $top_layer} {
-          lappend shapes [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+          lappend shapes [list [$box getTechLayer] [expr {max([$box xMin], [$die xMin])}] \
+            [expr {max([$box yMin], [$die yMin])}] [expr {min([$box xMax], [$die xMax])}] \
+            [expr {min([$box yMax], [$die yMax])}]]
         }
       }
       odb::dbBPin_destroy $bpin
