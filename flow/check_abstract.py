@@ -149,6 +149,40 @@ def def_straps(path, layer):
     return straps
 
 
+def def_special_wires(path):
+    """Every wire of the special nets, as (net, layer, box); vias are left out"""
+    wires = []
+    net = None
+    inside = False
+    pattern = re.compile(r"(?:ROUTED|NEW)\s+(\w+)\s+(\d+)(?:\s+\+\s+SHAPE\s+\w+)?\s+"
+                         r"\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(\S+)\s+(\S+)\s*\)")
+    with open(path) as text:
+        for line in text:
+            if line.startswith("SPECIALNETS"):
+                inside = True
+            elif line.startswith("END SPECIALNETS"):
+                break
+            elif inside:
+                start = re.match(r"\s*-\s+(\S+)", line)
+                if start:
+                    net = start.group(1)
+                match = pattern.search(line)
+                if match:
+                    layer, width, x1, y1, x2, y2 = match.groups()
+                    x1, y1 = int(x1), int(y1)
+                    x2 = x1 if x2 == "*" else int(x2)
+                    y2 = y1 if y2 == "*" else int(y2)
+                    half = int(width) // 2
+                    if x1 == x2:
+                        box = db.Box(x1 - half, min(y1, y2), x1 + half, max(y1, y2))
+                    else:
+                        box = db.Box(min(x1, x2), y1 - half, max(x1, x2), y1 + half)
+                    wires.append((net, layer, box))
+    if not wires:
+        raise SystemExit(f"check_abstract: no special wires in {path}")
+    return wires
+
+
 def netlist_ports(path):
     with open(path) as text:
         header = text.read(200000).split("\n wire", 1)[0]
@@ -230,6 +264,34 @@ def main():
                 intruders.append(f"{pin['name']} {layer}")
     result("notch", not intruders, f"{len(intruders)} shapes inside the notch "
            f"(x > {notch_x / 1000}, y > {notch_y / 1000})" + "".join(f" {name}" for name in sorted(set(intruders))[:5]))
+
+    # Overlap shape
+    overlap = db.Region()
+    for layer, shape in macro["obs"]:
+        if layer == "OVERLAP":
+            overlap.insert(shape)
+    overlap.merge()
+    difference = overlap ^ l_shape
+    result("overlap", not overlap.is_empty() and difference.is_empty(),
+           "no OVERLAP shape" if overlap.is_empty() else
+           f"OVERLAP shape of {overlap.area() / 1e6:.3f} um2 against the L of {l_shape.area() / 1e6:.3f} um2, "
+           f"{difference.area() / 1e6:.3f} um2 apart")
+
+    # Shapes past the outline
+    outside = []
+    for layer, shape in macro["obs"]:
+        if not (db.Region(shape) - l_shape).is_empty():
+            outside.append(f"OBS {layer} {shape.bbox()}")
+    for pin in macro["pins"].values():
+        for layer, shape in pin["shapes"]:
+            if not (db.Region(shape) - l_shape).is_empty():
+                outside.append(f"{pin['name']} {layer} {shape.bbox()}")
+    wires = def_special_wires(def_path)
+    for net, layer, box in wires:
+        if not (db.Region(box) - l_shape).is_empty():
+            outside.append(f"DEF {net} {layer} {box}")
+    result("outline", not outside, f"{len(outside)} of the abstract's shapes and the DEF's "
+           f"{len(wires)} supply wires reach past the L" + "".join(f"; {name}" for name in outside[:4]))
 
     # Signal pins
     edge_of = {}

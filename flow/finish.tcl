@@ -103,6 +103,11 @@ set blocked {}
 foreach {line layer} [regexp -all -inline -line {^\s*LAYER (\S+) ;} $obstructions] {
   lappend blocked "    LAYER $layer ;\n$legs"
 }
+
+# The L itself goes on the overlap layer, which tells a top level that the
+# notch is free even though SIZE gives the bounding box.
+lappend blocked "    LAYER OVERLAP ;\n[format "     POLYGON  0 0 %.3f 0 %.3f %.3f %.3f %.3f %.3f %.3f 0 %.3f ;" \
+  $die_width $die_width $notch_y $notch_x $notch_y $notch_x $die_height $die_height]"
 set text [string map [list $obstructions [join $blocked "\n"]] $text]
 set channel [open $lef_file w]
 puts -nonewline $channel $text

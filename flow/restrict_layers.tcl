@@ -91,6 +91,18 @@ foreach line $lines {
 if {$block_name ne ""} {
   fail "unterminated block $block_name in $tech_lef_name"
 }
+
+# Overlap layer
+# The block's abstract gives its L shape on an overlap layer, so that a top
+# level can place the neighbouring block in the notch. The kit leaves that
+# layer commented out, so it is defined ahead of the first layer.
+if {![regexp -line {^\s*TYPE\s+OVERLAP\s*;} [join $kept "\n"]]} {
+  set first [lsearch -regexp $kept {^LAYER\s+\S+\s*$}]
+  if {$first < 0} {
+    fail "no layer in $tech_lef_name"
+  }
+  set kept [linsert $kept $first "LAYER OVERLAP" "  TYPE OVERLAP ;" "END OVERLAP" ""]
+}
 write_text $tech_lef [join $kept "\n"]
 
 # Tracks and wire values
@@ -151,6 +163,9 @@ set routing [regexp -all -inline -line {^LAYER\s+(\S+)\s*\n\s*TYPE\s+ROUTING} $t
 set routing [lmap {whole name} $routing {set name}]
 if {$routing ne {M1 M2 M3 M4 M5 M6 M7}} {
   fail "routing layers are {$routing}, expected M1 to M7"
+}
+if {[llength [regexp -all -inline -line {^\s*TYPE\s+OVERLAP\s*;} $tech]] != 1} {
+  fail "expected one overlap layer in $tech_lef_name"
 }
 foreach layer $removed {
   foreach path [list $tech_lef $tracks $rc $lyt] {
