@@ -54,13 +54,15 @@ proc report_design_rules {file} {
 
 # Hold repair
 # The delay cells are barred with the other weak cells, but an end that needs
-# much delay takes one of them in place of a string of buffers. Returns the
-# number of cells added.
-proc repair_hold {margin} {
+# much delay takes one of them in place of a string of buffers. A delay cell
+# on a node that a setup path shares took 23 ps of setup slack in one trial,
+# so the repairs at the tree and at global route keep every end above
+# setup_guard. Returns the number of cells added.
+proc repair_hold {margin {setup_guard 0}} {
   set block [ord::get_db_block]
   set before [llength [$block getInsts]]
   unset_dont_use $::hold_cells
-  repair_timing -hold -hold_margin $margin -hold_missed_only
+  repair_timing -hold -hold_margin $margin -hold_missed_only -setup_margin $setup_guard
   set_dont_use $::hold_cells
   return [expr {[llength [$block getInsts]] - $before}]
 }

@@ -165,9 +165,10 @@ estimate_parasitics -placement
 # Setup repair aims 25 ps past zero, as after placement.
 set setup_margin 25
 set cts_hold_margin 2
+set setup_guard 15
 repair_design_rules
 repair_timing -setup -setup_margin $setup_margin
-set hold_buffers [repair_hold $cts_hold_margin]
+set hold_buffers [repair_hold $cts_hold_margin $setup_guard]
 
 detailed_placement
 check_placement

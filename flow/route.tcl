@@ -26,11 +26,12 @@ if {$first_overflow > 0} {
 # track over the derated capacity while tracks are still free there. That
 # count is reported, and the detailed router settles it.
 set route_hold_margin 2
+set route_setup_guard 15
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design_rules
 repair_timing -setup
-set hold_buffers [repair_hold $route_hold_margin]
+set hold_buffers [repair_hold $route_hold_margin $route_setup_guard]
 detailed_placement
 clear_congestion
 global_route -end_incremental -congestion_report_file $report_dir/7_congestion_repaired.rpt
