@@ -19,7 +19,7 @@ SIGNOFF_FLAGS ?=
 
 .PHONY: all ci ci-signoff ci-model ci-flow signoff early checks
 
-all: handoff handoff_checks checks check_layers picture
+all: handoff handoff_checks checks check_layers picture macro_bound
 
 # Own checks on the placed design
 checks: check_floorplan grid_tracks scan_sim
