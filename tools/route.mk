@@ -83,3 +83,27 @@ clock_report: $(LAYOUT_DIR)/9_final.odb flow/clock_report.tcl $(LATE_SHARED)
 	$(LAYOUT_RUN) flow/clock_report.tcl > $(LAYOUT_DIR)/logs/clock_report.log 2>&1 \
 	  || { tail -20 $(LAYOUT_DIR)/logs/clock_report.log; exit 1; }
 	grep -E '^(func|shift|hold buffers|csv)' $(LAYOUT_DIR)/logs/clock_report.log
+
+# SRAM paths of the routed block with the macro's typical view scaled to the
+# slow and fast corners by the kit's own cells, beside the sign-off's view.
+# A negative slack fails the target, because the hand-off states this bound.
+MACRO_BOUND_DIR     := $(BUILD_DIR)/macro_bound
+MACRO_BOUND_REPORT  := $(BUILD_DIR)/reports/macro_bound.txt
+MACRO_BOUND_LIBRARY ?= $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+MACRO_BOUND_RUN = MACRO_BOUND_DIR=$(MACRO_BOUND_DIR) MACRO_BOUND_CORNER=$(1) MACRO_BOUND_VIEW=$(2) \
+  $(LAYOUT_RUN) flow/macro_bound.tcl > $(MACRO_BOUND_DIR)/$(1)_$(2).log 2>&1 \
+  || { tail -20 $(MACRO_BOUND_DIR)/$(1)_$(2).log; exit 1; }
+
+.PHONY: macro_bound
+macro_bound: $(LAYOUT_DIR)/9_final.odb $(LAYOUT_DIR)/9_final.spef $(MACRO_BOUND_LIBRARY) $(SDC_FILES) \
+  flow/macro_bound.tcl flow/macro_bound.py $(LAYOUT_SHARED)
+	rm -rf $(MACRO_BOUND_DIR) $(MACRO_BOUND_REPORT)
+	mkdir -p $(MACRO_BOUND_DIR) $(dir $(MACRO_BOUND_REPORT))
+	$(call MACRO_BOUND_RUN,typical,signoff)
+	python3 flow/macro_bound.py scale $(MACRO_BOUND_DIR)/points.txt $(PLATFORM_DIR) $(MACRO_BOUND_LIBRARY) \
+	  $(MACRO_BOUND_DIR)
+	$(call MACRO_BOUND_RUN,slow,signoff)
+	$(call MACRO_BOUND_RUN,fast,signoff)
+	$(call MACRO_BOUND_RUN,slow,bound)
+	$(call MACRO_BOUND_RUN,fast,bound)
+	python3 flow/macro_bound.py report $(MACRO_BOUND_DIR) $(MACRO_BOUND_REPORT)
