@@ -5,6 +5,10 @@ SHELL := /bin/bash
 # Sources whose content did not change keep their old dates
 KEEP_DATES := $(shell python3 flow/keep_dates.py)
 
+SIGNOFF_CONFIG := signoff/cavern_mts.toml
+# For example --record, to write the run's figures to runs/signoff.csv
+SIGNOFF_FLAGS ?=
+
 include flow/flow.mk
 include flow/layout.mk
 include flow/route.mk
@@ -12,10 +16,6 @@ include tb/bench.mk
 include tools/sim.mk
 include tb/scan.mk
 include tools/equiv.mk
-
-SIGNOFF_CONFIG := signoff/cavern_mts.toml
-# For example --record, to write the run's figures to runs/signoff.csv
-SIGNOFF_FLAGS ?=
 
 .PHONY: all ci ci-signoff ci-model ci-flow signoff early checks
 
@@ -44,11 +44,11 @@ ci-model:
 
 ci-flow:
 	$(MAKE) checks check_layers check_abstract check_layer_restriction
-	$(MAKE) check_final check_scan_enable
+	$(MAKE) check_final check_scan_enable check_power_feed
 	$(MAKE) layout-equiv LAYOUT_EQUIV_NETLIST=$(HANDOFF_DIR)/$(DESIGN).v
 	$(MAKE) early
 
 # Full rebuild, the own checks and sign-off
 signoff: all
-	$(MAKE) check_final check_scan_enable xcheck model
+	$(MAKE) check_final check_scan_enable check_power_feed xcheck model
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)

@@ -68,3 +68,40 @@ readme_picture: $(FINAL_DEF) flow/readme_picture.py
 	  -r flow/readme_picture.py > $(LAYOUT_DIR)/logs/readme_picture.log 2>&1 \
 	  || { tail -20 $(LAYOUT_DIR)/logs/readme_picture.log; exit 1; }
 	tail -1 $(LAYOUT_DIR)/logs/readme_picture.log
+
+# Supply feed
+# Sign-off feeds the M7 straps at the points of the feed file, which
+# flow/power_feed.py writes from the final DEF at the pitch that the top level
+# is asked to give. check_power_feed fails when the file no longer matches the
+# layout. feed_study runs the sign-off's IR check for each feed of the study,
+# side by side (make -j4 feed_study).
+FEED_PITCH := 100
+FEED_FILE  := signoff/cavern_mts.feed.toml
+FEED_DIR   := $(CURDIR)/build/feed
+FEED_STUDY := ends 150 100 50
+
+.PHONY: power_feed check_power_feed feed_study
+power_feed: $(FINAL_DEF) flow/power_feed.py
+	python3 flow/power_feed.py $(FINAL_DEF) --pitch $(FEED_PITCH) --out $(FEED_FILE)
+
+check_power_feed: $(FINAL_DEF) flow/power_feed.py
+	mkdir -p $(BUILD_DIR)
+	python3 flow/power_feed.py $(FINAL_DEF) --pitch $(FEED_PITCH) --out $(BUILD_DIR)/power_feed.toml
+	cmp -s $(BUILD_DIR)/power_feed.toml $(FEED_FILE) \
+	  || { echo "check_power_feed: FAIL, $(FEED_FILE) is not the feed of $(FINAL_DEF) (make power_feed)"; exit 1; }
+	echo "check_power_feed: pass, $(FEED_FILE) is the $(FEED_PITCH) um feed of $(FINAL_DEF)"
+
+feed_study: $(foreach feed,$(FEED_STUDY),$(FEED_DIR)/run_$(feed).log) flow/feed_table.py
+	python3 flow/feed_table.py $(FEED_DIR) $(FEED_STUDY)
+
+$(FEED_DIR)/feed_%.toml: $(FINAL_DEF) flow/power_feed.py
+	mkdir -p $(@D)
+	python3 flow/power_feed.py $(FINAL_DEF) $(if $(filter ends,$*),,--pitch $*) --out $@
+
+# A feed that misses the limit ends the run in SIGNOFF FAIL, which is a result
+# of the study. Only a run that leaves no report fails the rule.
+$(FEED_DIR)/run_%.log: $(FEED_DIR)/feed_%.toml $(FINAL_DEF) $(SIGNOFF_CONFIG)
+	-signoff run $(SIGNOFF_CONFIG) --only ir -j 2 --out $(FEED_DIR)/run_$* \
+	  -D feed=$(patsubst $(CURDIR)/%,%,$<) > $@.part 2>&1
+	test -f $(FEED_DIR)/run_$*/report.json || { tail -5 $@.part; exit 1; }
+	mv $@.part $@

@@ -1,6 +1,10 @@
-include = "signoff/cavern_mts.limits.toml"
+include = ["signoff/cavern_mts.limits.toml", "$feed"]
 design = "design.json"
 patience = 3
+
+# Supply feed points, from flow/power_feed.py; an analysis can name another file
+[vars]
+feed = "signoff/cavern_mts.feed.toml"
 
 [files]
 synth = "build/cavern_mts/synth.v"
