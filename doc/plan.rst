@@ -123,7 +123,7 @@ The merger has eight ways and a tree of seven 2-input nodes. In group ``g`` way 
 
 With a head and four entries covering the loop, a way supplies one record per cycle as long as its reads do not collide. Each bank serves the ways round robin. A request that loses waits in its way's queue, which keeps the way's requests in order, and the prefetch entries absorb the delay.
 
-Each node compares the heads of its two children, passes the smaller one on and advances that child, all in one cycle. A node holds a head and a skid register. It fires whenever it holds at most one record and both children show a valid head, without waiting on its parent's decision in the same cycle. Ties go to child 0, the lower-numbered way, which holds the earlier run. Together with the slot order inside the network this makes the whole sort stable, and equal keys leave in arrival order.
+Each node compares the heads of its two children, passes the smaller one on and advances that child, all in one cycle. A node holds one head register. It fires when both children show a valid head and its own head is empty or leaves in the same cycle, so a pop ripples from the root down to a way within the cycle. The root's pop depends only on registers (its head, the pass and the row credits). All seven compares run side by side, and the ripple adds one gate per level after them. Ties go to child 0, the lower-numbered way, which holds the earlier run. Together with the slot order inside the network this makes the whole sort stable, and equal keys leave in arrival order.
 
 Each way follows its run with an end-of-run marker, and an empty run is a marker alone. A node handles markers by three rules:
 
