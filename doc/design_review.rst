@@ -17,7 +17,7 @@ Every row stays open until the test or run in its last column has passed.
    * - R1
      - A chunk ending in a short block (300 records, whose last block enters the network 6 cycles after the one before) overwrote the writer's previous block before its last ranks were written.
      - high
-     - Blocks enter the network at least ``SORT_BLOCK/2`` cycles apart, and the writer copies each sorted block into a register of its own.
+     - Blocks enter the network at least ``SORT_BLOCK/2`` cycles apart. The network's last stage holds each block until the next arrives, and the writer copies the last pair of ranks, which it writes in the cycle in which the next block can arrive.
      - bench run with random lengths and keys, including 17, 300 and 2,047 records, checked row by row
    * - R2
      - With a 62-bit compare, padding tied with a record whose key is all ones, and equal keys left the network in wiring order, which left the order of their rows undefined.

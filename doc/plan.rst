@@ -29,7 +29,7 @@ Data flow
 
 The trace input (``mts_trace_in``) takes each beat into a small queue, which lets ``s_axis_trace_tready`` come from a register, and checks ``tkeep``. Its key former builds the 62-bit sort key ``{addr[31:2], ts}`` of each record. The rest of the record (value, write flag and byte offset, plus an injection flag) goes to the slot buffer at the record's slot, which is its arrival position in its block. When 16 records are staged, their keys enter the network together, each with its 4-bit slot in the low bits, 66 bits per lane.
 
-The network (``mts_bitonic``) has 10 compare-exchange stages, one per cycle, and compares the whole 66-bit lane as an unsigned number. The block leaves it 10 cycles later in ascending order. The run writer (``mts_run_writer``) copies the sorted block into a register of its own and over the next 8 cycles writes two ranks a cycle into the chunk buffer being filled, joining each key with its payload from the slot buffer. A sorted block is a run of 16 records in SRAM.
+The network (``mts_bitonic``) has 10 compare-exchange stages, one per cycle, and compares the whole 66-bit lane as an unsigned number. The block leaves it 10 cycles later in ascending order. The run writer (``mts_run_writer``) reads the sorted block from the network's last stage and over the next 8 cycles writes two ranks a cycle into the chunk buffer being filled, joining each key with its payload from the slot buffer. The last stage loads only when a block arrives and holds it until the next one, at least 8 cycles later (see below). The next block can arrive in the cycle in which the last two ranks are read, so the writer keeps a copy of those two ranks and of the tag. A sorted block is a run of 16 records in SRAM.
 
 Once the last block of a chunk is written, the chunk waits for the merger (``mts_merger``), which ``mts_pass_seq`` runs through three passes. Pass 1 merges groups of eight 16-record runs into 128-record runs, pass 2 makes 1,024-record runs, and pass 3 merges the last two into the sorted chunk and hands it to the continuity generator (``mts_continuity``) at one record per cycle. The generator forms the row, with the gap limbs, the first-access flag and the error flags, and the row output (``mts_row_out``) queues it in an 8-row FIFO and drives ``m_axis_row`` from a skid register.
 
@@ -76,7 +76,7 @@ Units
      - 10 compare-exchange stages for 16 lanes (6 for 8), one stage per cycle, tag carried beside the keys
      - 10.6k flops, 27k cells
    * - ``mts_run_writer``
-     - block register, two writes per cycle into the filling buffer, padding dropped, error injection
+     - copy of the last rank pair and tag, two writes per cycle into the filling buffer, padding dropped, error injection
      - 1.3k flops
    * - ``mts_chunk_buffers``
      - 24 ``mts_sram``, each with its port register and read register in its channel

@@ -1,7 +1,7 @@
 // Run writer: stores each sorted block from the network into the filling chunk buffer.
-// A block is copied into its own register as it leaves the network and is then written two ranks
-// a cycle, ranks 2c and 2c+1 in cycle c, with padding ranks dropped. The slot of each rank picks its
-// payload from the slot buffer, whose read is registered, so keys wait two cycles to meet it.
+// Each block is written two ranks a cycle, ranks 2c and 2c+1 in cycle c, with padding ranks dropped.
+// The slot of each rank picks its payload from the slot buffer, whose read is registered, so keys
+// wait two cycles to meet it.
 module mts_run_writer #(
   parameter SORT_BLOCK = 16,
   parameter TAG_W      = 22
@@ -54,9 +54,13 @@ module mts_run_writer #(
   localparam T_BUFFER = T_LAST + 1;
 
   // Block register
+  // The network's last stage holds a block until the next one arrives, at least SORT_BLOCK/2
+  // cycles later, and that covers every pair but the last. Only the last pair and the tag are
+  // copied here.
   wire                        block_clk;
-  reg  [SORT_BLOCK*NET_W-1:0] block_keys;
+  reg  [2*NET_W-1:0]          last_pair_keys;
   reg  [TAG_W-1:0]            block_tag;
+  wire [SORT_BLOCK*NET_W-1:0] block_keys;
 
   mts_clock_gate u_block_gate (
     .clk         (clk),
@@ -66,9 +70,11 @@ module mts_run_writer #(
   );
 
   always @(posedge block_clk) begin
-    block_keys <= net_out_keys;
+    last_pair_keys <= net_out_keys[(SORT_BLOCK-2)*NET_W +: 2*NET_W];
     block_tag <= net_out_tag;
   end
+
+  assign block_keys = {last_pair_keys, net_out_keys[(SORT_BLOCK-2)*NET_W-1:0]};
 
   // Pair sequence
   reg              active;
