@@ -4,8 +4,11 @@ source [file join [file dirname [info script]] setup.tcl]
 
 # Global placement
 # The scan chains were stitched on the first placement, so this one goes on
-# from it and keeps each chain local.
-global_placement -incremental -timing_driven -routability_driven -density $place_density
+# from it and keeps each chain local. The placer's own buffering passes are
+# not kept. They run on rough places, and in route_05 they left 8,332
+# buffers and inverters that the repair below then reworked (run place_02).
+global_placement -incremental -timing_driven -routability_driven -density $place_density \
+  -keep_resize_below_overflow 0
 
 # Input buffers
 # Every input gets a buffer of its own next to its pin, which also takes the
@@ -32,7 +35,86 @@ foreach bterm [$block getBTerms] {
 set setup_margin 25
 estimate_parasitics -placement
 repair_design
-repair_timing -setup -setup_margin $setup_margin
+
+# Macro ties
+# Tie separation gives each unused write data pin of a macro a tie cell of
+# its own, 744 in all, though every such pin sits on the macro's pin edge.
+# One tie of each kind now serves all the tied pins of a macro.
+set ties_before 0
+set ties_removed 0
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+  }
+}
+foreach inst $macros {
+  set kept [dict create]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] > 0} {
+      continue
+    }
+    set drivers {}
+    set other_loads 0
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal]} {
+        lappend drivers $pin
+      } elseif {[$pin getInst] ne $inst} {
+        incr other_loads
+      }
+    }
+    if {[llength $drivers] != 1 || $other_loads > 0} {
+      continue
+    }
+    set tie [[lindex $drivers 0] getInst]
+    set kind [[$tie getMaster] getName]
+    if {![string match TIE* $kind]} {
+      continue
+    }
+    if {![dict exists $kept $kind]} {
+      dict set kept $kind $net
+      incr ties_before
+      continue
+    }
+    set kept_net [dict get $kept $kind]
+    if {$kept_net eq $net} {
+      continue
+    }
+    incr ties_before
+    foreach pin [$net getITerms] {
+      if {[$pin getInst] eq $inst} {
+        $pin disconnect
+        $pin connect $kept_net
+      }
+    }
+    odb::dbInst_destroy $tie
+    odb::dbNet_destroy $net
+    incr ties_removed
+  }
+}
+puts "macro ties: $ties_removed of $ties_before removed"
+
+# The later repairs would give every tied pin its own tie again.
+foreach inst $macros {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      foreach pin [$net getITerms] {
+        if {[$pin isOutputSignal] && [string match TIE* [[[$pin getInst] getMaster] getName]]} {
+          $net setDoNotTouch 1
+          [$pin getInst] setDoNotTouch 1
+        }
+      }
+    }
+  }
+}
+
+# Setup repair sizes cells and rebuilds logic, but adds no buffers. Its
+# buffering pass works on nets across the whole block, on paths that meet as
+# well, and took 2,915 buffers for 110 ends short of the aim (run place_02).
+# The clock tree stage repairs again with buffering allowed.
+repair_timing -setup -setup_margin $setup_margin -sequence {size swap vt_swap remap}
 
 # Detailed placement
 detailed_placement
