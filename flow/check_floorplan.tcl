@@ -33,14 +33,22 @@ proc in_notch {box} {
 }
 
 # Outline
+# The top level has placed the block at the outline of release 1.0, so the
+# layout settings may not move it.
+set release_outline {346.032 314.28}
 set die [$block getDieArea]
-set outline_ok [expr {abs([um [$die dx]] - $die_width) < 0.01 && abs([um [$die dy]] - $die_height) < 0.01}]
-result outline $outline_ok [format "%.2f x %.2f um" [um [$die dx]] [um [$die dy]]]
+set outline_ok [expr {abs([um [$die dx]] - $die_width) < 0.01 && abs([um [$die dy]] - $die_height) < 0.01 &&
+                      abs($die_width - [lindex $release_outline 0]) < 0.001 &&
+                      abs($die_height - [lindex $release_outline 1]) < 0.001}]
+result outline $outline_ok [format "%.2f x %.2f um, release outline %.3f x %.3f um" [um [$die dx]] [um [$die dy]] \
+  {*}$release_outline]
 
 # Utilization of the L
-# The outline was fixed at RTL freeze from the cells and taps after the scan
-# swap, so the figure is taken from the scan stage's database. Placement
-# buffers come on top of it and are shown for information.
+# The outline was fixed at RTL freeze at 62% of the L, from the cells and taps
+# after the scan swap, and the top level has placed it since. It stays at that
+# size when area is recovered, so the figure may fall but not rise past the
+# freeze's bound. It is taken from the scan stage's database, and placement
+# buffers come on top of it, shown for information.
 proc block_areas {block} {
   set cell_area 0.0
   set macro_area 0.0
@@ -72,10 +80,9 @@ lassign [block_areas $block] placed_cell_area placed_macro_area
 set l_area [expr {$die_width * $die_height - ($die_width - $notch_x) * ($die_height - $notch_y)}]
 set utilization [expr {($cell_area + $macro_area) / $l_area}]
 set placed_utilization [expr {($placed_cell_area + $placed_macro_area) / $l_area}]
-result utilization [expr {abs($utilization - $utilization_target) <= $utilization_tolerance + 1e-9}] \
-  [format "%.2f%% of the L after the scan swap (%.0f um2 of cells and taps, %.0f um2 of macros, %.0f um2 of L), %.1f%% to %.1f%% allowed; %.1f%% placed" \
+result utilization [expr {$utilization <= $utilization_target + $utilization_tolerance + 1e-9}] \
+  [format "%.2f%% of the L after the scan swap (%.0f um2 of cells and taps, %.0f um2 of macros, %.0f um2 of L), at most %.1f%% allowed; %.1f%% placed" \
     [expr {100 * $utilization}] $cell_area $macro_area $l_area \
-    [expr {100 * ($utilization_target - $utilization_tolerance)}] \
     [expr {100 * ($utilization_target + $utilization_tolerance)}] [expr {100 * $placed_utilization}]]
 
 # Notch keep-out
