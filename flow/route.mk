@@ -105,3 +105,14 @@ $(FEED_DIR)/run_%.log: $(FEED_DIR)/feed_%.toml $(FINAL_DEF) $(SIGNOFF_CONFIG)
 	  -D feed=$(patsubst $(CURDIR)/%,%,$<) > $@.part 2>&1
 	test -f $(FEED_DIR)/run_$*/report.json || { tail -5 $@.part; exit 1; }
 	mv $@.part $@
+
+# Cells by class, and what drives and reads each inverter, at synthesis, placement and the end
+CELL_CLASS_DIR := $(BUILD_DIR)/cell_classes
+CELL_CLASS_RUN := python3 flow/cell_classes.py --inverters --lib-dir $(PLATFORM_DIR)/lib/NLDM
+
+.PHONY: cell_classes
+cell_classes: $(SYNTH_NETLIST) $(LAYOUT_DIR)/5_place.def $(FINAL_DEF) flow/cell_classes.py
+	mkdir -p $(CELL_CLASS_DIR)
+	$(CELL_CLASS_RUN) $(SYNTH_NETLIST) --out $(CELL_CLASS_DIR)/synth.txt
+	$(CELL_CLASS_RUN) $(LAYOUT_DIR)/5_place.def --out $(CELL_CLASS_DIR)/place.txt
+	$(CELL_CLASS_RUN) $(FINAL_DEF) --out $(CELL_CLASS_DIR)/final.txt
