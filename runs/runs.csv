@@ -11,3 +11,5 @@ signoff_01,sign-off (route_01),16,105555,,29858,391,4.9,,46.9,0,-0.5,,0,signoff_
 signoff_02,sign-off (route_02),16,114247,,29858,391,5.8,,17.3,0,2.7,,0,signoff_02.rst,,,41.4,,,,
 signoff_03,sign-off (route_05),16,99922,,29858,391,4.8,18070,50.4,0,2.0,,0,signoff_03.rst,333.9,210.4,25.4,,506,33,52
 signoff_04,sign-off (route_05) release 1.0,16,99922,,29858,391,4.8,18070,50.4,0,2.0,,0,signoff_04.rst,333.9,210.4,25.4,,506,33,52
+route_06,final (GDS),16,99370,,29858,391,9.0,,31.0,0,5.1,0,0,route_06.rst,360.4,226.0,23.4,20.8,1261,248,58
+signoff_05,sign-off (route_06) release 1.1,16,99370,,29858,391,9.0,18025,38.7,0,3.6,,0,signoff_05.rst,363.7,229.2,24.7,,1261,248,58
