@@ -1,7 +1,7 @@
 Cavern-MTS design review
 ========================
 
-The plan was reviewed before any design work by working concrete cases through it: area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the hazards of the design itself. Findings R1 to R16 come from that review. R17 to R20 were found on a second reading of the plan, and R20 records our own change to the merge. R21 to R26 were found in the layouts, sign-off runs and hand-off views that followed the RTL freeze, and R27 to R31 by the testbench written for them. Cavern-MTS plan carries every fix below.
+The plan was reviewed before any design work by working concrete cases through it: area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the hazards of the design itself. Findings R1 to R16 come from that review. R17 to R20 were found on a second reading of the plan, and R20 records our own change to the merge. R21 to R26 were found in the layouts, sign-off runs and hand-off views that followed the RTL freeze, and R27 to R31 by the testbench written for them. R32 to R36 come from reading the hand-off of release 1.0 as a chip integration team would, and R37 from the layout that followed. Cavern-MTS plan carries every fix below.
 
 Every row stays open until the test or run in its last column has passed.
 
@@ -142,8 +142,8 @@ Every row stays open until the test or run in its last column has passed.
    * - R26
      - The IR drop figure feeds every M7 strap along its length. With no layer above M7, a strap fed only at its ends would drop well over the 3% (hand estimate).
      - high
-     - None in the block. How the straps are fed is left to the top level, and Cavern-MTS integration states the block's share.
-     - open; Cavern-MTS integration, section Supply
+     - The block requires a feed point every 100 um along each strap and keeps 1.61% of the 3% for itself (R32). Sign-off judges the drop at those points.
+     - run feed_01; IR of sign-off run 5 (1.60% on VDD, 1.61% on VSS)
    * - R27
      - A way whose refill took longer than the specification's 4 cycles went unseen: with way 4's head loaded one cycle late a chunk took about 90 cycles more and still met 6,400.
      - medium
@@ -169,10 +169,42 @@ Every row stays open until the test or run in its last column has passed.
      - low
      - The interface now counts an open chunk as busy, since software waiting for ``CORE_BUSY`` to fall must not see the block idle inside a chunk that the source has not ended. The RTL is unchanged.
      - bench run ``busy_dropped`` (``make bench``; outside the sign-off list, which is full)
+   * - R32
+     - The sign-off's IR figure fed every M7 strap along its whole length, which no top level can give with no metal above M7. Fed at both ends only, the drop is 4.27% on VDD and 4.41% on VSS, and at a 150 um pitch 5.1%.
+     - high
+     - The top level feeds every strap at points at most 100 um apart (1.61% on both rails on route_05), and keeps 1.39% of the supply for its own share. Sign-off judges IR at those points, which ``flow/power_feed.py`` writes from the final DEF.
+     - run feed_01; IR of sign-off run 5 (1.60% and 1.61%); ``check_power_feed``
+   * - R33
+     - The abstract gave only the bounding box as ``SIZE``, so a top-level placer took the notch for part of the block. Every M7 strap also reached 9 nm past the south edge, and the west leg's past the north edge, in the DEF and in the supply pins.
+     - medium
+     - The abstract gives the L on an overlap layer, which the flow's platform copy defines. The rows on the south and north edges are removed, and the grid script cuts every supply wire and pin back to the die.
+     - ``check_abstract``, which fails on the release 1.0 abstract (no overlap shape, 263 shapes past the L) and passes on route_06
+   * - R34
+     - The slow and fast corners time the SRAM macro with its typical view and a 10% derate, while the kit's cells next to the macros run 1.29 to 1.51 times slower at SS and 0.71 to 0.80 times as fast at FF.
+     - medium
+     - ``make macro_bound`` scales the macro's view by the measured ratios and times every macro path again. Route_06 keeps +199.6 ps of setup at SS and +13.2 ps of hold at FF.
+     - run macro_bound_01; ``make macro_bound``, which fails on a negative slack
+   * - R35
+     - ``scan_en`` is held constant in both sign-off modes, so no run timed its own edges through its tree to the 30,249 SE pins of the scan flops and clock gates.
+     - medium
+     - A 5.0 ns / 0 budget on ``scan_en`` against both shift clocks, stated in Cavern-MTS integration, and a check in ``make signoff`` that times every SE pin at SS, TT and FF.
+     - ``make check_scan_enable`` (route_06: setup +3,651.0 ps at SS, hold +65.5 ps at FF), seen to fail with a 12 ns budget and with the case left on
+   * - R36
+     - The README's picture showed mostly routing, so the macros, the notch, the straps and the pin edges could not be told apart.
+     - low
+     - ``make readme_picture`` draws the final layout without signal routing, with the macros numbered, the cells as a fill, the notch hatched, the straps in two colours and the pin edges marked.
+     - the README picture of route_06
+   * - R37
+     - On the first layout with the edge rows removed, hold repair at global route put an 85 ps delay cell on a net shared with the worst setup path, and setup fell from +32.3 to +9.3 ps.
+     - medium
+     - Hold repair at the tree and at global route keeps every end 15 ps above setup. The ECO keeps no such guard, so it can still mend every hold miss.
+     - run route_06 (+31.0 ps setup against +14.8 ps without the guard)
 
 Status
 ------
 
 The bench rows are closed by the nine testbench runs, which pass on the frozen RTL in sign-off runs 1 and 2: R1, R2, R10 (random), R3 (reset_handshake), R4 and R5 (reset_core), R6 (reset_core and reset_fabric), R8 and R20 (workload, ``chunk_cycles`` 6,224 against 6,400), R15, R18 and R19 (errors) and R17 (reset_fabric). R7 is closed for ``SORT_BLOCK`` = 16 by the workload run; its floorplan half does not arise, because 16 was kept. R9 is now enforced by the workload run, which fails unless the rows of every chunk leave one cycle apart. The run rows are closed by their records: R11 by route_01 (every macro clock leads its port registers by 46 to 59 ps at the fast corner), R12 by place_01 (62.7% of the L, see Cavern-MTS plan, section Status), R13 by synth_01 and place_01, R14 by place_01 (placed WNS +64 ps), and R16 by the scan shift simulation, which takes each chain's polarity from its length.
 
-R21 to R24 are closed by runs route_03 and route_05 and by sign-off runs 3 and 4 on route_05: 62.02% of the L inside the outline goal, 591 hold buffers, and setup +50.4 ps and hold +2.0 ps at sign-off. R25 is closed by ``make handoff_checks``, which passes on route_05. R26 stays open and is listed among the open items of Cavern-MTS integration. R27 to R31 are closed by the bench runs named in their rows, which pass on the RTL of ``0e4ca08`` with the interface as revised for R31, and sign-off run 4 ran the sign-off list of them (16 bench items, mutants 86.7%).
+R21 to R24 are closed by runs route_03 and route_05 and by sign-off runs 3 and 4 on route_05: 62.02% of the L inside the outline goal, 591 hold buffers, and setup +50.4 ps and hold +2.0 ps at sign-off. R25 is closed by ``make handoff_checks``, which passes on route_05. R26 is closed by run feed_01 and sign-off run 5, which judged the drop at the feed points that R32 requires. R27 to R31 are closed by the bench runs named in their rows, which pass on the RTL of ``0e4ca08`` with the interface as revised for R31, and sign-off run 4 ran the sign-off list of them (16 bench items, mutants 86.7%).
+
+R32 to R37 are closed by the runs and checks named in their rows, on route_06, the layout of release 1.1: sign-off run 5 passed with the feed of R32, ``make handoff_checks`` and ``make macro_bound`` passed on its hand-off, and ``check_scan_enable`` ran in the same ``make signoff``.

@@ -18,7 +18,7 @@ Files
      - the finished layout merged with the layouts of the ASAP7 cells. The 24 ``fakeram_256x128`` are empty cells, because the kit has no layout for them
    * - ``cavern_mts.lef``
      - 
-     - abstract with the block's outline as ``SIZE``, the signal pins on M4 (west edge) and M5 (north and south edges), the supply pins on the M7 straps, and obstructions over the L on every layer in use
+     - abstract with the block's bounding box as ``SIZE`` and the L as a polygon on the ``OVERLAP`` layer, the signal pins on M4 (west edge) and M5 (north and south edges), the supply pins on the M7 straps, and obstructions over the L on every layer in use. No shape reaches past the L
    * - ``cavern_mts.v``
      - 
      - the routed netlist without fill and tap cells
@@ -75,7 +75,7 @@ The bounds on the reset pins are not in the views. ``core_rst_n`` and ``fabric_r
      - 2 ps
      - the view puts the port net's capacitance on its driver as one load, and leaves out the wire's own delay and its effect on the slew
 
-On the hand-off of route_05 the check passes with 1,892 port checks at each corner. The next table gives the largest differences (view minus routed slack).
+On the hand-off of route_06 the check passes with 1,892 port checks at each corner. The next table gives the largest differences (view minus routed slack).
 
 .. list-table::
    :header-rows: 1
@@ -87,22 +87,22 @@ On the hand-off of route_05 the check passes with 1,892 port checks at each corn
      - late output
      - early output
    * - slow
-     - -0.12 ps
-     - -0.01 ps
-     - +0.93 ps
-     - -1.00 ps
-   * - typical
-     - -0.08 ps
-     - -0.01 ps
-     - +0.63 ps
-     - -0.88 ps
-   * - fast
-     - -0.07 ps
+     - -0.06 ps
      - +0.01 ps
-     - +0.71 ps
-     - -0.69 ps
+     - +1.36 ps
+     - -1.34 ps
+   * - typical
+     - -0.05 ps
+     - -0.01 ps
+     - -0.60 ps
+     - -0.82 ps
+   * - fast
+     - -0.05 ps
+     - -0.01 ps
+     - +0.49 ps
+     - -0.71 ps
 
-Inputs agree to 0.12 ps and outputs to 1.0 ps, because every port is registered next to its pin and the port nets are short.
+Inputs agree to 0.06 ps and outputs to 1.4 ps, because every port is registered next to its pin and the port nets are short. An output whose last register lies far from its pin comes closer to the limit. On a trial layout before route_06 the view of ``scan_out[13]`` gave 2.06 ps more late slack than the routed netlist, and the check failed there.
 
 Estimates
 ---------
@@ -110,15 +110,74 @@ Estimates
 The SRAM macro has a typical view only, and the slow and fast corners use it with a 10% derate. These parts of the hand-off therefore rest on that view and are estimates:
 
 - every path into and out of a macro when the block is timed at the slow or fast corner from the netlist, the SPEF and either SDC
-- the minimum period of ``core_clk`` in ``cavern_mts_slow.lib`` and ``cavern_mts_fast.lib`` whenever the block's worst internal path runs through a macro. In route_05 it does at the fast corner (419.1 ps, from a macro read into ``rdata_q``) and does not at the slow corner (667.8 ps, inside the merger)
+- the minimum period of ``core_clk`` in ``cavern_mts_slow.lib`` and ``cavern_mts_fast.lib`` whenever the block's worst internal path runs through a macro
 - hold at the macro inputs at the fast corner, which rests on the macro's 50 ps of input hold
+
+``make macro_bound`` bounds the first and the last. It measures how much slower at SS and faster at FF than at TT the kit's cells next to the macros are, at the input slew and load that each of their arcs has in the routed block. These are the port registers and inverters that drive the macro inputs and the buffers on the read data. The largest SS ratio and the smallest FF ratio then scale the macro's clock to ``rd_out``, its output transition and its setup time. Its hold time is divided by the FF ratio, so that it grows at FF as well, because the typical view does not tell which way it moves and the kit's scan flops have more hold at FF than at TT. Every macro path of the routed block is then timed again with the scaled view in place of the typical one, and the macro takes the 5% derate of the cells, since its own extra 5% stood for the missing corner. The views and constraints of the hand-off do not change. The target fails on a negative slack.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - route_06
+     - typical view
+     - slow bound (SS)
+     - fast bound (FF)
+   * - delay ratio taken (measured range)
+     - 
+     - 1.511 (1.286 to 1.511)
+     - 0.712 (0.712 to 0.803)
+   * - clock to ``rd_out``
+     - 218.0 ps
+     - 329.3 ps
+     - 155.1 ps
+   * - setup, hold
+     - 50.0 ps, 50.0 ps
+     - setup 75.5 ps
+     - hold 70.3 ps
+   * - derate on the macro
+     - 10%
+     - 5%
+     - 5%
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - macro pins (route_06)
+     - SS setup, sign-off view
+     - SS setup, bound
+     - FF hold, sign-off view
+     - FF hold, bound
+   * - address
+     - +349.1 ps
+     - +323.6 ps
+     - +33.6 ps
+     - +13.3 ps
+   * - enables
+     - +326.2 ps
+     - +300.7 ps
+     - +33.5 ps
+     - +13.2 ps
+   * - write data
+     - +291.1 ps
+     - +265.6 ps
+     - +38.5 ps
+     - +18.2 ps
+   * - read data
+     - +308.6 ps
+     - +199.6 ps
+     - +103.7 ps
+     - +54.5 ps
+
+Every macro path of route_06 meets the bound. The worst setup slack at SS is +199.6 ps, on the read data of ``g_sram[18]``, and the worst hold slack at FF is +13.2 ps, at ``ce_in`` of ``g_sram[14]``. The minimum periods in the slow and fast views still use the typical view. The read delay of the view does not grow with its load, which a real macro's would, so the read bound holds only as far as the flat table does (run macro_bound_01).
 
 No port arc of the views passes through a macro, because every port is registered next to its pin. The typical view and the GDS do not depend on the estimate, but the GDS has no layout inside the macros.
 
 Layer restriction
 -----------------
 
-``restrict_layers.tcl`` copies the ASAP7 platform of OpenROAD-flow-scripts without the layers above M7 (V7, M8, V8, M9, V9 and Pad), so that the top level routes on the same stack. It removes them from the technology LEF, the track and RC settings and the KLayout technology, and it stops unless M1 to M7 remain. It runs in ``tclsh``::
+``restrict_layers.tcl`` copies the ASAP7 platform of OpenROAD-flow-scripts without the layers above M7 (V7, M8, V8, M9, V9 and Pad), so that the top level routes on the same stack. It removes them from the technology LEF, the track and RC settings and the KLayout technology, and it stops unless M1 to M7 remain. It also defines the ``OVERLAP`` layer, which the kit's technology LEF leaves commented out, so that the abstract's overlap shape can be read. It runs in ``tclsh``::
 
     tclsh restrict_layers.tcl $FLOW_HOME/platforms/asap7 build/platform/asap7_m7
 
@@ -127,7 +186,7 @@ The copy is made beside the target and replaces it only once it has passed, and 
 Checks
 ------
 
-``make handoff_checks`` runs three checks on the hand-off. Each was seen to fail on a hand-edited copy of its input, as listed. All three pass on the hand-off of route_05, in the project's build and in the clean build of sign-off run 3.
+``make handoff_checks`` runs three checks on the hand-off. Each was seen to fail on a hand-edited copy of its input, as listed. All three pass on the hand-off of route_06, in the project's build and in the clean build of sign-off run 5.
 
 .. list-table::
    :header-rows: 1
@@ -136,11 +195,11 @@ Checks
    * - target
      - checks
      - seen to fail on
-     - result on route_05
+     - result on route_06
    * - ``check_abstract``
-     - ``SIZE`` against the outline, obstructions over the whole L on M1 to M7, nothing inside the notch on any layer, each signal pin on its edge and layer and each port with a pin, the supply pins equal to the M7 straps of the routed DEF, no layer above M7
-     - a copy of the LEF with six edits, one for each check, and the earlier abstract, whose obstructions listed the block's shapes one by one and left 2,300 to 29,800 um² of the L open on each layer
-     - 674 signal pins (326 west, 259 south, 89 north) and 54 straps each of VDD and VSS, nothing in the notch
+     - ``SIZE`` against the outline, obstructions over the whole L on M1 to M7, nothing inside the notch on any layer, an ``OVERLAP`` shape equal to the L, no pin, obstruction or supply wire of the routed DEF past the L, each signal pin on its edge and layer and each port with a pin, the supply pins equal to the M7 straps of the routed DEF, no layer above M7
+     - a copy of the LEF with six edits, one for each of the first checks, the earlier abstract, whose obstructions listed the block's shapes one by one and left 2,300 to 29,800 um² of the L open on each layer, and the abstract of release 1.0, which has no overlap shape and whose 108 strap pins, with 155 supply wires of its DEF, reach past the L
+     - 674 signal pins (326 west, 259 south, 89 north) and 54 straps each of VDD and VSS, the overlap shape equal to the L, nothing in the notch or past the L
    * - ``check_timing_model``
      - each view against the routed netlist, as above, each view's header against its corner's cells, and each SDC read at each corner
      - a copy of the slow view with one setup value 5 ps lower and 0.70 V in its header, the earlier views without the scaling of their clock-to-output arcs, and the earlier SDC, whose driving cells named the slow library

@@ -3,12 +3,12 @@ Cavern-MTS integration
 
 Cavern-MTS sorts a zkVM memory trace one chunk at a time and returns one checked row per record. It is a hard block, built flat on ASAP7 with the metal stack cut to M7, and the accelerator carries eight copies of it beside the NTT and hash engines. Every signal port is registered next to its pin, which keeps the paths at the block edge short. The ports, registers and protocols are specified in Cavern-MTS interface.
 
-Figures name the run that made them, by the names of the project's run table. Run route_05 is the layout on the present outline. Sign-off run 3 rebuilt it from a clean clone of commit ``bbee7c1``, with the same flow figures, and judged it with the older testbench (mutant bar open at 83.3%). Sign-off run 4, release 1.0, rebuilt it again from a clean clone of commit ``50229d6`` with the same stage figures and ended in SIGNOFF PASS with the new testbench (mutants 86.7%). Its physical figures are those of run 3, which this page quotes. The project's own instance target stays open (see Open items).
+Figures name the run that made them, by the names of the project's run table. Run route_06 is the layout of release 1.1. Sign-off run 5 rebuilt it from a clean clone of commit ``b647347``, with the same flow figures, and ended in SIGNOFF PASS with the feed of the M7 straps that this page requires (see Supply). This page quotes run 5 unless a figure names another run. The project's own instance target stays open (see Open items).
 
 Outline
 -------
 
-The outline is an L whose north-east quarter is left to the hash engine. The sizes below are those of the layout settings at commit ``bbf6f6c``, which resized the box to 62% of the L, and of route_05, which was built on them.
+The outline is an L whose north-east quarter is left to the hash engine. The sizes below are those of the layout settings at commit ``bbf6f6c``, which resized the box to 62% of the L, and of route_06, which was built on them.
 
 .. list-table::
    :header-rows: 1
@@ -31,16 +31,18 @@ The outline is an L whose north-east quarter is left to the hash engine. The siz
    * - routing layers
      - M1 to M7
 
-Tier A stands along the north edge of the west leg, tier B along its south edge and tier C along the south edge of the south-east leg, abutting tier B. Each tier is 173.0 um long and has four channels of about 9.8 um between its macros. The logic fills the band between the tiers, from y = 84 um up to 230.28 um in the west leg and up to the notch in the south-east leg. With the 16,890 um² of cells and taps that route_05 has after the scan swap and 33,708 um² of macros, this L is at 62.02%, the utilization that the specification sizes the outline for. Sign-off run 3 measured the die at 108,751 um², inside its goal of 107,900 to 109,700 um².
+Tier A stands along the north edge of the west leg, tier B along its south edge and tier C along the south edge of the south-east leg, abutting tier B. Each tier is 173.0 um long and has four channels of about 9.8 um between its macros. The logic fills the band between the tiers, from y = 84 um up to 230.28 um in the west leg and up to the notch in the south-east leg. With the 16,889 um² of cells and taps that route_06 has after the scan swap and 33,708 um² of macros, this L is at 62.02%, the utilization that the specification sizes the outline for. Sign-off run 5 measured the die at 108,751 um², inside its goal of 107,900 to 109,700 um².
 
-In our database the notch carries a placement blockage and an obstruction on each layer, which keep our cells and wires out. The abstract written by the flow from commit ``28d48b4`` on blocks both legs of the L on M1 to M7 and leaves the notch free on all layers. The abstract of route_05 still gives the bounding box as the block's ``SIZE`` and has no ``OVERLAP`` shape for the L. A top-level placer that checks overlaps will therefore see the hash engine overlap the block, and the notch corner (173.016, 157.28) must be given to the top-level tools as an allowed overlap. The abstract also has no ``SYMMETRY`` statement, and the block is placed as drawn, with the notch at its north-east corner.
+In our database the notch carries a placement blockage and an obstruction on each layer, which keep our cells and wires out. The abstract blocks both legs of the L on M1 to M7 and leaves the notch free on all layers. Its ``SIZE`` is the bounding box, and from route_06 on it also gives the L as a polygon on the ``OVERLAP`` layer, so a top-level placer that reads overlap shapes can put the hash engine in the notch. The kit's technology LEF leaves that layer commented out, so the top level must read the abstract with the technology LEF that ``restrict_layers.tcl`` writes, which defines it (see Hand-off). The abstract has no ``SYMMETRY`` statement, and the block is placed as drawn, with the notch at its north-east corner.
+
+No shape of the block reaches past the L. From route_06 on the rows along the south and north edges are left empty, so that no rail of the grid or of a cell is centred on the outline, and the grid's straps and supply pins are cut back to the die.
 
 Nothing can route over the block. The product's stack ends at M7, and the block uses all of M1 to M7 for its wiring and grid, so top-level wires go around the L.
 
 Pins
 ----
 
-The north and south pins are set one per track step from the given start, in dictionary order of the port names. ``ahb_haddr[0]`` and ``m_axis_row_tdata[0]`` come first, ``irq`` and ``m_axis_row_tvalid`` last. The west pins are spread by the pin placer inside their range, and their order and exact positions change from run to run. Take each pin's position from the abstract of the delivered run. The rules below are those of commit ``bbf6f6c``, and the spans (pin centres) are read off the abstract of route_05.
+The north and south pins are set one per track step from the given start, in dictionary order of the port names. ``ahb_haddr[0]`` and ``m_axis_row_tdata[0]`` come first, ``irq`` and ``m_axis_row_tvalid`` last. The west pins are spread by the pin placer inside their range, and their order and exact positions change from run to run. Take each pin's position from the abstract of the delivered run. The rules below are those of commit ``bbf6f6c``, and the spans (pin centres) are read off the abstract of route_06, where they are the same as in route_05.
 
 .. list-table::
    :header-rows: 1
@@ -51,12 +53,12 @@ The north and south pins are set one per track step from the given start, in dic
      - ports
      - pins
      - track step and start
-     - span (route_05)
+     - span (route_06)
    * - west
      - M4
      - ``s_axis_trace_*``, ``core_clk``, ``core_rst_n``, ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]``
      - 326
-     - chosen by the pin placer within y = 92 to 221 um (0.096 um or more apart in route_05)
+     - chosen by the pin placer within y = 92 to 221 um (0.096 um or more apart in route_06)
      - y = 92.17 to 220.91 um
    * - south
      - M5
@@ -91,23 +93,23 @@ Clocks
      - ``shift``
      - uncertainty, setup and hold
      - pin
-     - mean arrival at the registers, SS / TT / FF (sign-off run 3)
+     - mean arrival at the registers, SS / TT / FF (sign-off run 5)
    * - ``core_clk``
      - 714 ps (1.40 GHz)
      - 10 ns
      - 21 ps, 8 ps
      - west, M4
-     - 333.9 / 254.9 / 210.4 ps
+     - 363.7 / 278.0 / 229.2 ps
    * - ``fabric_clk``
      - 2.0 ns
      - 10 ns
      - 60 ps, 8 ps
      - north, M5
-     - 149.7 / 111.1 / 89.8 ps
+     - 145.8 / 108.5 / 87.7 ps
 
-The two clocks are asynchronous to each other, and all crossings between them lie inside the block. Sign-off run 3 measured 25.4 ps of skew on ``core_clk`` at the slow corner, and at most 30.4 ps of slew at the register clock pins at the typical corner. The port registers lie close to the mean arrival at every corner, within 11.0 ps for ``core_clk`` and 1.7 ps for ``fabric_clk`` (sign-off run 3), against the 5% of the period that sign-off allows.
+The two clocks are asynchronous to each other, and all crossings between them lie inside the block. Sign-off run 5 measured 24.7 ps of skew on ``core_clk`` at the slow corner, and at most 31.2 ps of slew at the register clock pins at the typical corner. The port registers lie close to the mean arrival at every corner, within 11.1 ps for ``core_clk`` and 1.2 ps for ``fabric_clk``, against the 5% of the period that sign-off allows.
 
-The port budgets count from the mean arrival at the registers, not from the clock pin. The top level must therefore deliver each clock to the block's pin earlier than to the partner registers by about that insertion, so that both see the same edge. For example, the slow view of route_05 has ``m_axis_row_tvalid`` change at its pin 506 to 545 ps after the edge at ``core_clk`` at the lightest load of its table (late arcs). With the mean arrival of 333.9 ps at the slow corner (sign-off run 3), that is about 170 to 210 ps after the edge at the registers, inside the 394 ps that the 320 ps output budget leaves.
+The port budgets count from the mean arrival at the registers, not from the clock pin. The top level must therefore deliver each clock to the block's pin earlier than to the partner registers by about that insertion, so that both see the same edge. With the 320 ps output budget, sign-off run 5 left +136.9 ps at the slowest row output (``m_axis_row_tdata[44]``, slow corner), counted from the mean arrival.
 
 Resets
 ------
@@ -175,21 +177,36 @@ The budgets are the specification's. They count from the mean arrival of the clo
      -
      - asynchronous, so only the wire to the synchronizer is bounded, to one cycle of its clock, and hold is not checked
    * - ``scan_en``
-     - none
-     - not timed
+     - ``core_clk`` and ``fabric_clk``, 10 ns
+     - 5.0 ns / 0
      -
-     - static in each mode, held low in ``func`` and high in ``shift`` by case analysis
+     - held low in ``func`` and high in ``shift`` by case analysis, so its changes are timed by a check of their own (see Scan)
 
 Supply
 ------
 
-The supply pins are the M7 straps of the block's mesh, 0.544 um wide, with VDD and VSS in pairs 6.4 um apart (VSS centred at x = 1.60 + 6.4k um and VDD at x = 2.24 + 6.4k um, for k = 0 to 53). In the west leg 27 pairs run the full height. In the south-east leg 27 pairs run from the south edge to just short of the notch (y = 157.21 um in route_05). In the abstract and the final DEF of route_05 all straps reach 9 nm past the south edge (y = -0.009 um), and those of the west leg as far past the north edge (y = 314.289 um), which a strict boundary check at the top level will flag. No lower layer is a pin, and the top level must not connect to the grid anywhere else.
+The supply pins are the M7 straps of the block's mesh, 0.544 um wide, with VDD and VSS in pairs 6.4 um apart (VSS centred at x = 1.60 + 6.4k um and VDD at x = 2.24 + 6.4k um, for k = 0 to 53). In the west leg 27 pairs run the full height, from y = 0 to 314.28 um. In the south-east leg 27 pairs run from the south edge to just short of the notch (y = 157.21 um in route_06). From route_06 on every strap and pin ends on the outline. No lower layer is a pin, and the top level must not connect to the grid anywhere else.
 
-The specification allows a static drop of 3% of the typical supply on each rail, 21 mV of 0.7 V. Sign-off run 3 found 0.61% (4.3 mV) on VDD and 0.69% (4.8 mV) on VSS, with 5 mW for each of the 24 macros and the activity of the workload run. That analysis feeds every M7 strap along its whole length, so these figures are the block's share. The top level holds the rest, 2.39% (16.7 mV) on VDD and 2.31% (16.2 mV) on VSS, from its supply to all points of the straps.
+With no metal above M7, the top level can reach the straps only through its package connection (bumps on a redistribution layer over M7) or at the block's edges. The block requires the following feed, and sign-off judges the drop against it.
 
-The straps must therefore be fed along their length, not only at their ends. With no layer above M7, the top level cannot reach the straps from above with a grid of its own, and how they are to be fed along their length is not settled (see Open items). A rough estimate shows why end feeding is not enough. With the flow's RC table for M7 (12.5 ohm per um of minimum-width wire, or about 0.74 ohm per um of strap) and the 334 mA that the block draws on the workload run at 0.7 V, a west-leg strap fed at both ends alone drops well over 0.1 V at its middle, several times the whole 3%. No run has analysed such a feed.
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
 
-The block draws 233.8 mW on the workload run at the typical corner, 214.0 mW of it in the macros (sign-off run 3).
+   * - item
+     - requirement on the top level
+   * - feed points
+     - on every M7 strap of both rails, at y = 50, 150 and 250 um on the 54 straps of the west leg and at y = 50 and 150 um on the 54 of the south-east leg, 135 points a rail (``signoff/cavern_mts.feed.toml``)
+   * - pitch
+     - at most 100 um along each strap, with no point of a strap more than 64 um from a feed
+   * - drop from the supply to the feed points
+     - at most 1.39% of the supply (9.7 mV of 0.7 V) on each rail, at the block's 334 mA
+   * - feed at the strap ends alone
+     - not enough (4.3% on VDD and 4.4% on VSS, run feed_01)
+
+The specification allows a static drop of 3% of the typical supply on each rail, 21 mV of 0.7 V. The block's own share, from the feed points to the cells and macros, is 1.61% on both rails at the workload's power with 5 mW for each of the 24 macros (run feed_01 on route_05). Sign-off run 5 judged route_06 at the same points and found 1.60% (11.2 mV) on VDD and 1.61% (11.3 mV) on VSS. The top level keeps the rest. The study also fed the straps at their ends only (4.27% and 4.41%), every 150 um (5.08% and 5.11%) and every 50 um (1.13% and 1.16%), which would leave the top level 1.84%. A 150 um pitch is worse than the ends because it leaves the tops of both legs 82 to 89 um from a feed, next to macro 7. If the package cannot give 100 um, the block's grid has room to grow, since M7 takes 21.0% of its tracks and M6 15.4% against the specification's 30% and 20%, but no such grid has been analysed.
+
+The block draws 234.6 mW on the workload run at the typical corner, 214.0 mW of it in the macros.
 
 Timing views
 ------------
@@ -208,33 +225,33 @@ The Liberty views are models of the routed block in ``func`` mode, one per corne
    * - slow
      - SS
      - 0.63 V, 100 C
-     - +50.4 / +16.0 ps
-     - +502.6 / +16.0 ps
+     - +38.7 / +11.4 ps
+     - +470.4 / +11.4 ps
    * - typical
      - TT
      - 0.70 V, 25 C
-     - +179.6 / +9.5 ps
-     - +561.3 / +9.5 ps
+     - +185.6 / +7.6 ps
+     - +542.4 / +7.6 ps
    * - fast
      - FF
      - 0.77 V, 0 C
-     - +215.3 / +2.0 ps
-     - +589.4 / +2.0 ps
+     - +219.1 / +3.6 ps
+     - +583.3 / +3.6 ps
 
-The slacks are those of sign-off run 3 on the flat layout of route_05. The views carry the block's derates, so a top level that derates its cells should leave the block's instance out. They do not carry the bounds on the reset pins, and there is no ``shift`` view. The top level times the scan ports in ``shift`` from the netlist, the parasitics and the ``shift`` SDC. How closely the views follow the routed netlist is given in Cavern-MTS hand-off, section Timing models. The kit has a single set of extraction rules, and sign-off found the same 261.6 pF of wire capacitance at each corner (sign-off run 3).
+The slacks are those of sign-off run 5 on the flat layout of route_06. The views carry the block's derates, so a top level that derates its cells should leave the block's instance out. They do not carry the bounds on the reset pins, and there is no ``shift`` view. The top level times the scan ports in ``shift`` from the netlist, the parasitics and the ``shift`` SDC. How closely the views follow the routed netlist is given in Cavern-MTS hand-off, section Timing models. The kit has a single set of extraction rules, and sign-off found the same 259.1 pF of wire capacitance at each corner.
 
 Because the ports are registered next to their pins, no arc of the views passes through a macro. The following rest on the typical-only SRAM view and are estimates:
 
 - the internal paths into and out of the macros at the slow and fast corners, including the crossbar and the read registers placed near it
-- hold at the macro inputs, met by building each macro clock early, 52 to 64 ps ahead of its port registers at the fast corner (route_05), against the 40 ps that the view's 50 ps of input hold asks for
+- hold at the macro inputs, met by building each macro clock early, 53 to 61 ps ahead of its port registers at the fast corner (route_06), against the 40 ps that the view's 50 ps of input hold asks for
 - the 214 mW of macro power, which is the specification's 5 mW a macro, and the drop figures under Supply that use it
 
-Sign-off run 3 did not judge SRAM timing beyond the typical-only view.
+``make macro_bound`` bounds the first two. It scales the macro's view to the slow and fast corners by the ratios that the kit's own cells show next to the macros (delay 1.511 at SS and 0.712 at FF on route_06), with the hold grown at FF, and times every macro path again. Route_06 keeps +199.6 ps of setup at SS (read data of ``g_sram[18]``) and +13.2 ps of hold at FF (``ce_in`` of ``g_sram[14]``). The details are in Cavern-MTS hand-off, section Estimates, and run macro_bound_01.
 
 Scan
 ----
 
-Scan is full, with 16 chains stitched after global placement. Since commit ``86941c0`` a chain runs through the flops of one clock gate before it moves to the next, and route_05 is stitched that way. The chains shift with ``scan_en`` high and both clocks at 100 MHz. Chains 0 to 14 hold the ``core_clk`` flops and chain 15 the ``fabric_clk`` flops, so no chain crosses a domain. All scan ports are on the west edge.
+Scan is full, with 16 chains stitched after global placement. Since commit ``86941c0`` a chain runs through the flops of one clock gate before it moves to the next, and route_06 is stitched that way. The chains shift with ``scan_en`` high and both clocks at 100 MHz. Chains 0 to 14 hold the ``core_clk`` flops and chain 15 the ``fabric_clk`` flops, so no chain crosses a domain. All scan ports are on the west edge.
 
 .. list-table::
    :header-rows: 1
@@ -242,7 +259,7 @@ Scan is full, with 16 chains stitched after global placement. Since commit ``869
 
    * - chains
      - clock
-     - flops (route_05)
+     - flops (route_06)
      - output
    * - 0 to 13
      - ``core_clk``
@@ -257,14 +274,14 @@ Scan is full, with 16 chains stitched after global placement. Since commit ``869
      - 209
      - inverted
 
-The scan flops (SDFH) have only an inverting output, and each one inverts what it shifts. A chain of odd length returns its input inverted and a chain of even length returns it unchanged. All 16 chains of route_05 are odd. The lengths come from the chain report of each layout and can change with the next one, and the netlist holds the order. A full load of route_05 takes 1,977 shift cycles, or 19.8 us at 100 MHz. The scan shift simulation of the placed netlist of route_05 passed through every chain, each returning its input inverted.
+The scan flops (SDFH) have only an inverting output, and each one inverts what it shifts. A chain of odd length returns its input inverted and a chain of even length returns it unchanged. All 16 chains of route_06 are odd. The lengths come from the chain report of each layout and can change with the next one, and the netlist holds the order. A full load of route_06 takes 1,977 shift cycles, or 19.8 us at 100 MHz. The scan shift simulation of the placed netlist of route_06 passed through every chain, each returning its input inverted.
 
-``scan_en`` reaches 30,249 scan flops and clock gates (route_05) and is not timed in either mode. The tester must let it settle before the first shift edge and before the capture edge. No run gives that settling time.
+``scan_en`` reaches the SE pins of 29,858 scan flops and 391 clock gates. Both sign-off modes hold it constant, so ``make signoff`` runs ``check_scan_enable``, which reads the ``shift`` constraints with the case lifted and times the pin to every SE pin at SS, TT and FF. The tester or the top level must change ``scan_en`` between 0 and 5.0 ns after the rising edge of ``core_clk`` and of ``fabric_clk``, counted like every port budget from the mean arrival of the clock at the registers. On route_06 all 30,249 SE pins are timed at every corner, with at least +3,651.0 ps of setup slack (slow) and +65.5 ps of hold slack (fast). At the slow corner ``scan_en`` passes through 2 to 18 cells of its tree and reaches its pins 189 to 1,178 ps after the block's pin. The check covers shift at 10 ns. A capture at the functional period is not timed, and its 1,178 ps of insertion would not settle within one 714 ps cycle.
 
 Hand-off
 --------
 
-``make handoff`` writes the files below into ``build/cavern_mts/handoff`` from the finished layout of one run, and removes any other file there. The names are those of the hand-off rules at commit ``28d48b4``. What each file holds, and the checks run on it, are given in Cavern-MTS hand-off, which goes with the files as ``README.rst``. The hand-off of route_05 passes all three of those checks.
+``make handoff`` writes the files below into ``build/cavern_mts/handoff`` from the finished layout of one run, and removes any other file there. The names are those of the hand-off rules at commit ``28d48b4``. What each file holds, and the checks run on it, are given in Cavern-MTS hand-off, which goes with the files as ``README.rst``. The hand-off of route_06 passes all three of those checks, and ``make macro_bound`` passes on it.
 
 .. list-table::
    :header-rows: 1
@@ -301,5 +318,5 @@ Hand-off
 Open items
 ----------
 
-- The final layout has 99,922 placed instances (sign-off run 3, layout route_05) against the specification's about 85,000. ``SORT_BLOCK`` stayed at 16 as the nearer of the two sizes. Synthesis of the RTL of ``0e4ca08`` gives 87,726 cells, and the network alone is about 40,000 (Cavern-MTS plan, section Measured size).
-- The static drop has not been analysed with the accelerator's real feed of the M7 straps, and the stack leaves no layer above M7 to feed them along their length (see Supply, and Cavern-MTS design review, R26).
+- The final layout has 99,370 placed instances (sign-off run 5, layout route_06) against the specification's about 85,000. ``SORT_BLOCK`` stayed at 16 as the nearer of the two sizes. Synthesis of the RTL of ``0e4ca08`` gives 87,726 cells, and the network alone is about 40,000 (Cavern-MTS plan, section Measured size).
+- Hold at the fast corner is thin inside the block, +3.6 ps at sign-off. A top level that times the block flat, with its own extraction around it, may read a few picoseconds less.

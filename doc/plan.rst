@@ -475,7 +475,7 @@ The outline is an L, a bounding box of about 346 by 314 um (1.1:1) whose northea
 
 Because the L is three quarters of its box, the box is about 107,800 um², or 344 by 313 um at 1.1:1. The notch takes 172 by 157 um and leaves 80,670 um² for the L, or 62.1%. With the macros taking 42% of the L, the cells fill only about 35% of the area left to them, which leaves room for the crossbar wiring, the grid and timing repair. The cell area is an estimate until the first full pass (R12), and the outline that the flow uses is given in Status.
 
-The notch carries a hard placement blockage and a routing blockage on every layer, with no grid and no pins.
+The notch carries a hard placement blockage and a routing blockage on every layer, with no grid and no pins. The rows along the south and north edges stay empty, because their rails, and those of their cells, would be centred on the outline, and the grid's straps and pins end on it. The abstract gives the L on the overlap layer as well as the box as its size (R33).
 
 With ``SORT_BLOCK`` = 8 the cells take about a third less area, about 10,900 um², and the same rule gives an L of about 72,000 um² in a box of about 325 by 295 um. A leg of 163 um cannot hold a tier of eight macros (170 um, see below).
 
@@ -552,14 +552,14 @@ A wide strap blocks each track on which a minimum wire (0.032 um) would come wit
 
 M6 has the smaller margin, 3 points, and any strap added later on M6 must come out of it. Both shares are measured on the routed block.
 
-Static drop must stay within 3% of the typical-corner supply on each rail, which is 21 mV of 0.7 V on VDD and on VSS. The analysis adds 5 mW for every accessed macro. Because each buffer takes each role in the workload run, all 24 macros count, 120 mW or 171 mA in all, which is 7.1 mA per macro and 57 mA per tier. Over one macro about 2.6 VDD straps of M7 cross about 15.5 of M6. Some 40 via stacks share its 7.1 mA at under 0.2 mA each, and the mesh above the macros takes a small part of the budget. Most of it is left to the rails in the logic and their connections to the ladder, which are sized once the workload activity gives the first cell power. The analysis feeds the M7 straps along their length as block pins. The 3% is therefore the share of the block itself, and the drop in the accelerator's grid down to those straps comes on top of it.
+Static drop must stay within 3% of the typical-corner supply on each rail, which is 21 mV of 0.7 V on VDD and on VSS. The analysis adds 5 mW for every accessed macro. Because each buffer takes each role in the workload run, all 24 macros count, 120 mW or 171 mA in all, which is 7.1 mA per macro and 57 mA per tier. Over one macro about 2.6 VDD straps of M7 cross about 15.5 of M6. Some 40 via stacks share its 7.1 mA at under 0.2 mA each, and the mesh above the macros takes a small part of the budget. Most of it is left to the rails in the logic and their connections to the ladder, which are sized once the workload activity gives the first cell power. With no metal above M7, the accelerator can feed the straps only at points that its package lands on them. The block asks for a point at most every 100 um along each strap, at y = 50, 150 and 250 um, which gives 1.61% on both rails of route_05, and leaves the other 1.39% to the accelerator's supply down to those points. Feeding only the strap ends gave 4.4%, and a 150 um pitch 5.1% (run feed_01, R32). Sign-off judges the drop at those points.
 
 Clock trees
 ~~~~~~~~~~~
 
 The core clock enters on the west edge, and its tree root sits at the centre of the band. It drives about 27,000 flops and the 24 macros, with each macro's clock pin built early against its port registers (see Timing budget). The fabric clock enters on the north edge and clocks only the register interface and its side of the crossings, a few hundred flops under tier A.
 
-The tree builder balances gated branches against the ungated registers only coarsely, and it left the ungated core registers about 23 ps before the median gated branch, where the worst setup paths ended (run route_03). The flow tries to even out the built tree toward 20 ps and keeps the change only if it costs no setup slack; on route_05 it was undone, and setup repair aims 25 ps past zero instead. At route_05 the core tree is 331 ps deep at the slow corner with 25.5 ps of skew, and 207 ps with 20.6 ps at the fast corner.
+The tree builder balances gated branches against the ungated registers only coarsely, and it left the ungated core registers about 23 ps before the median gated branch, where the worst setup paths ended (run route_03). The flow tries to even out the built tree toward 20 ps and keeps the change only if it costs no setup slack; on route_05 it was undone, and setup repair aims 25 ps past zero instead. At route_05 the core tree is 331 ps deep at the slow corner with 25.5 ps of skew, and 207 ps with 20.6 ps at the fast corner. Hold repair at the tree and at global route may not take any end below 15 ps of setup slack, because a delay cell on a net that the worst setup path shares once cost 23 ps (R37). The ECO has no such guard, so that it can still mend every hold miss.
 
 Status
 ------

@@ -9,72 +9,98 @@ the fabric clock holds configuration, error status and counters. The block is
 implemented flat on ASAP7 with the metal stack cut to M7, at 1.40 GHz at the
 slow corner.
 
-![Routed block](doc/images/cavern_mts_routed.png)
+![Final layout of run route_06](doc/images/cavern_mts_routed.png)
 
-**Status: signed off, release 1.0.** Sign-off run 4, made by `make signoff`
-from a clean checkout of commit `50229d6`, ended in SIGNOFF PASS for
-`cavern_mts`, with all 28 checks passed in func and shift at every corner and
-the outline goal in (run record signoff_04). The project's own instance target
+The final layout of run route_06 (release 1.1), drawn by `make readme_picture`.
+The 24 SRAM macros stand in three tiers around the standard cells, the notch at
+the top right is left to the neighbouring block, and the VDD and VSS straps run
+north-south on M7. Signal pins sit on the west edge (M4) and on the north and
+south edges (M5). Signal routing is left out.
+
+**Status: signed off, release 1.1.** Sign-off run 5, made by `make signoff`
+from a clean checkout of commit `b647347`, ended in SIGNOFF PASS for
+`cavern_mts`, with all 28 checks passed in func and shift at every corner, the
+outline goal in and the IR drop judged at the feed points that the block asks
+of the top level (run record signoff_05). The project's own instance target
 stays open in `signoff/pending` (see Open).
 
 ## Targets and measured results
 
-Figures from sign-off run 4 (release 1.0, clean checkout of commit `50229d6`,
-layout of run route_05) unless the row names another run. Own checks are
+Figures from sign-off run 5 (release 1.1, clean checkout of commit `b647347`,
+layout of run route_06) unless the row names another run. Own checks are
 the project's scripts named in the last column.
 
 | target (block implementation specification) | limit | measured | from |
 |---|---|---|---|
-| core_clk at SS, 0.63 V, 100 C | 714 ps, setup slack ≥ 0 | +50.4 ps | sign-off slack |
+| core_clk at SS, 0.63 V, 100 C | 714 ps, setup slack ≥ 0 | +38.7 ps | sign-off slack |
 | fabric_clk | 2.0 ns | met (every endpoint has positive slack) | sign-off slack |
-| hold, every mode and corner | ≥ 0 | +2.0 ps (func, FF) | sign-off slack |
+| hold, every mode and corner | ≥ 0 | +3.6 ps (func, FF) | sign-off slack |
 | uncertainty, port budgets, derates | 21/60/8 ps, 290/320 ps, 1.0 ns | as specified | sign-off sdc |
 | modes | func and shift | both timed at SS, TT, FF | sign-off corners |
+| `scan_en` settling | 5.0 ns budget, 10 ns shift | +3,651 ps setup, +65.5 ps hold, 30,249 pins | `make check_scan_enable` |
 | full scan, 16 chains | every chain shifts | 15 × ~1,977 + 209 flops, pass | `make scan_sim` |
 | clock gating | throughout | 391 clock gates | synthesis |
-| SLVT share of instances | ≤ 25% | 4.8% | `make check_final` |
+| SLVT share of instances | ≤ 25% | 9.0% | `make check_final` |
 | outline, L at 1.1:1 with notch | 62% of the L | 346.03 × 314.28 µm, 62.02% | `make check_floorplan`, sign-off goals |
+| abstract | L, nothing past the outline | overlap shape of the L, 0 shapes outside | `make check_abstract` |
 | pin edges | trace west, rows south, AHB and irq north | pass | `make check_floorplan`, `make check_abstract` |
 | layers | M1 to M7, no shape above M7 in the GDS | pass | sign-off routing, `make check_layers` |
 | grid share of tracks | M7 ≤ 30%, M6 ≤ 20% | 21.0%, 15.4% | `make grid_tracks` |
-| static IR drop, 5 mW a macro | ≤ 3% a rail | VDD 0.61%, VSS 0.69% | sign-off ir |
+| static IR drop, 5 mW a macro | ≤ 3% a rail | VDD 1.60%, VSS 1.61%, fed every 100 µm | sign-off ir, `make check_power_feed` |
+| SRAM paths, view scaled to SS and FF | slack ≥ 0 | +199.6 ps setup, +13.2 ps hold | `make macro_bound` |
 | chunk rate | ≤ 6,400 cycles | 6,224 | sign-off goals (workload run) |
-| instances | about 85,000 | 99,922 | sign-off placement |
+| instances | about 85,000 | 99,370 | sign-off placement |
 | SRAM macros | 24 | 24 | sign-off macros |
 | DRC, LVS | no class beyond a stock block's | pass | sign-off drc, lvs |
 | coverage | 90% lines and branches | 100%, 100% | sign-off coverage |
 | mutants | 85% all, 70% control | 86.7%, 90% | sign-off mutants |
-| clock tree, core_clk at SS | | 334 ps, 25.4 ps skew; 591 hold buffers | sign-off clocks; run route_05 |
-| power on the workload run | | 234 mW (214 mW macros) | sign-off power |
+| clock tree, core_clk at SS | | 364 ps, 24.7 ps skew; 1,567 hold buffers | sign-off clocks; run route_06 |
+| power on the workload run | | 235 mW (214 mW macros) | sign-off power |
 
-The IR figure feeds the M7 straps along their length, so it is the block's own
-share, and every path through an SRAM rests on its typical-only timing view.
+Every path through an SRAM rests on its typical-only timing view, and
+`make macro_bound` gives the bound above for it.
 
 ## Open
 
 `signoff/pending` lists what is not met:
 
-- instances: 99,922 placed against the specification's about 85,000.
+- instances: 99,370 placed against the specification's about 85,000.
   `SORT_BLOCK` = 16 was kept as the nearer of the two sizes (run place_01),
   and synthesis alone gives 87,726 cells (Cavern-MTS plan, section Measured
   size).
 
-Design review row R26 is open as well: the IR drop analysis feeds every M7
-strap along its length, and how the top level feeds the straps with no layer
-above M7 is not settled (Cavern-MTS integration, section Supply).
+Hold at the fast corner is thin, +3.6 ps inside the block at sign-off.
+
+## Release 1.1
+
+Release 1.1 is the block as sign-off run 5 judged it: the RTL of commit
+`0e4ca08` and the flow of commit `b647347`, with the hand-off corrections of
+design review rows R32 to R37. The M7 straps are to be fed every 100 µm along
+their length, which sign-off now judges (run feed_01). The abstract gives the
+L on an overlap layer and nothing of the block reaches past the outline.
+`make macro_bound` bounds the SRAM's typical-only timing, `make
+check_scan_enable` times `scan_en` to every SE pin, and the picture above tells
+the parts of the block apart. What the chip team needs is in Cavern-MTS
+integration and Cavern-MTS hand-off, refreshed from run 5.
+
+| figure, sign-off run 5 | release 1.0 (run 4) | release 1.1 (run 5) |
+|---|---|---|
+| verdict | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 28 checks |
+| setup, func SS / hold, func FF | +50.4 ps / +2.0 ps | +38.7 ps / +3.6 ps |
+| IR drop, VDD / VSS | 0.61% / 0.69% (straps fed along their length) | 1.60% / 1.61% (fed every 100 µm) |
+| power | 233.8 mW | 234.6 mW |
+| instances | 99,922 | 99,370 |
+| core_clk insertion and skew at SS | 333.9 ps, 25.4 ps | 363.7 ps, 24.7 ps |
+| mutants, coverage | 86.7% / 90%, 100% / 100% | 86.7% / 90%, 100% / 100% |
+
+Run 5 took 85 minutes from a clean checkout. Commits after `b647347` belong to
+the area recovery of release 1.2 (runs synth_02, place_02, rtl_01 and
+route_07), which run 5 did not judge.
 
 ## Release 1.0
 
 Release 1.0 is the block as sign-off run 4 judged it: the RTL of commit
-`0e4ca08`, the flow of commit `50229d6`, and the hand-off that `make handoff`
-writes from it (GDS, LEF abstract, Liberty at slow, typical and fast, netlist,
-SPEF per corner, SDC per mode and the layer restriction script; see
-Cavern-MTS hand-off). What the chip team needs to place it is in Cavern-MTS
-integration. Commits after `50229d6` change only documents, records, a log
-excerpt, a comment of a check script and the make rules of CI and the scan
-check, and `make ci` passes on them. Figures that rest on the SRAM's typical-only
-timing view, and the IR drop, which feeds the M7 straps along their length,
-are estimates.
+`0e4ca08` and the flow of commit `50229d6` (run record signoff_04).
 
 ## Documents
 
@@ -96,20 +122,23 @@ committed.
 | command | what it does |
 |---|---|
 | `make ci` | the test command, run by CI (`.ci/run`) |
-| `make` | synthesis, floorplan, grid, scan, placement, clock tree, routing, ECO, GDS, hand-off views, the picture and the own checks |
-| `make signoff` | the above, then `check_final`, `xcheck`, `model` and `signoff run signoff/cavern_mts.toml` (`SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`) |
+| `make` | synthesis, floorplan, grid, scan, placement, clock tree, routing, ECO, GDS, hand-off views, the picture, the SRAM timing bound and the own checks |
+| `make signoff` | the above, then `check_final`, `check_scan_enable`, `check_power_feed`, `xcheck`, `model` and `signoff run signoff/cavern_mts.toml` (`SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`) |
 | `make bench`, `make model`, `make xcheck` | the testbench runs, the reference model on `tests/cases`, the four-state reset check |
 | `make scan_sim`, `make check_final`, `make layout-equiv` | scan shift through every chain, the landing check of the routed layout, equivalence of a layout netlist with the RTL |
 | `make handoff`, `make handoff_checks` | GDS, LEF, Liberty at slow, typical and fast, netlist, SPEF per corner, SDC per mode and the layer restriction script under `build/cavern_mts/handoff`, and the checks of the abstract, the timing views and the layer restriction |
 | `make clock_classes`, `make clock_report` | hold repair and near setup misses by path class, and core_clk insertion, skew and hold buffers per stage of the routed block |
-| `make unit-counts`, `make readme_picture` | the cell count by unit for the plan, and the picture above |
+| `make macro_bound`, `make check_scan_enable` | SRAM paths re-timed with the macro's view scaled to SS and FF, and `scan_en` timed to every SE pin at every corner |
+| `make power_feed`, `make check_power_feed`, `make -j4 feed_study` | the feed points of the sign-off's IR check from the final DEF, the check that they match the layout, and the IR check for each feed of run feed_01 |
+| `make unit-counts`, `make cell_classes`, `make readme_picture` | the cell count by unit for the plan, cells by class at synthesis, placement and the end, and the picture above |
 
 `make ci` runs three groups side by side: the sign-off command's lock, design,
 bench, coverage and mutant checks; the reference model and the four-state
 check; and the flow at full size through routing and GDS with the own checks,
 `check_final` (legal placement, connected supplies, routed nets, SLVT share,
 and no router marker or negative slack that `signoff/pending` does not list),
-the abstract and layer restriction checks, equivalence of the final netlist
+`check_scan_enable`, `check_power_feed`, the abstract and layer restriction
+checks, equivalence of the final netlist
 with the RTL, and `signoff run --early` on the placed design. The picture and
 the timing views are left to `make`. On this machine `make ci` took 16
 minutes from a clean checkout of commit `a9b7623` with an empty `HOME`.
