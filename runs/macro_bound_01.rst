@@ -102,6 +102,15 @@ From ``build/cavern_mts/reports/macro_bound.txt`` of route_06::
     bound fast hold worst 13.2 ps at u_chunk_buffers.g_sram[14].u_sram.u_macro/ce_in
     macro_bound PASS
 
+On route_07, the layout of release 1.2, the ratios came out at 1.501 (SS)
+and 0.716 (FF). Setup at SS keeps +210.2 ps (read data of ``g_sram[20]``),
+and hold at FF falls to +3.6 ps at ``ce_in`` of ``g_sram[15]``, the macro
+whose clock leads its port registers least (46.7 ps at FF, 46.7 to 73.4 ps
+over the 24). The bound still holds, but with little to spare. Its cause is
+the lead, which the flow aims at 40 ps from the typical hold, while the scaled
+hold asks for about 50 ps plus the register's own delay. A later layout should
+aim the lead at the scaled hold.
+
 The check was seen to fail three times on route_05. A copy of the view
 without the hold group of ``we_in`` stopped the scaling. A copy with 80 ps of
 typical hold gave -29.9 ps at FF and ended in ``macro_bound FAIL``. An output
