@@ -1,7 +1,7 @@
 Cavern-MTS design review
 ========================
 
-The plan was reviewed before any design work by working concrete cases through it: area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the hazards of the design itself. Findings R1 to R16 come from that review. R17 to R20 were found on a second reading of the plan, and R20 records our own change to the merge. R21 to R26 were found in the layouts, sign-off runs and hand-off views that followed the RTL freeze, and R27 to R31 by the testbench written for them. R32 to R36 come from reading the hand-off of release 1.0 as a chip integration team would, and R37 from the layout that followed. Cavern-MTS plan carries every fix below.
+The plan was reviewed before any design work by working concrete cases through it: area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the hazards of the design itself. Findings R1 to R16 come from that review. R17 to R20 were found on a second reading of the plan, and R20 records our own change to the merge. R21 to R26 were found in the layouts, sign-off runs and hand-off views that followed the RTL freeze, and R27 to R31 by the testbench written for them. R32 to R36 come from reading the hand-off of release 1.0 as a chip integration team would, R37 from the layout that followed, and R38 from the area recovery of release 1.2. Cavern-MTS plan carries every fix below.
 
 Every row stays open until the test or run in its last column has passed.
 
@@ -199,6 +199,11 @@ Every row stays open until the test or run in its last column has passed.
      - medium
      - Hold repair at the tree and at global route keeps every end 15 ps above setup. The ECO keeps no such guard, so it can still mend every hold miss.
      - run route_06 (+31.0 ps setup against +14.8 ps without the guard)
+   * - R38
+     - Release 1.0 placed 99,922 instances against the specification's about 85,000. Each tree node of the merger kept a skid register that adds no rate, the run writer copied every sorted block that the network's last stage still held, the placer kept its own buffering from rough positions, and each of the 744 unused write data pins of the macros had a tie of its own.
+     - medium
+     - Nodes with one head register and a pop that ripples from the root, a writer that copies only the last pair of ranks, placement that keeps none of the placer's buffering and repairs setup by sizing, and one tie of each kind for each macro. The outline stays that of release 1.0, and ``check_floorplan`` lets the utilization fall. 93,748 instances remain, and the target stays open.
+     - runs synth_02, place_02, rtl_01 and route_07; sign-off run 6
 
 Status
 ------
@@ -208,3 +213,5 @@ The bench rows are closed by the nine testbench runs, which pass on the frozen R
 R21 to R24 are closed by runs route_03 and route_05 and by sign-off runs 3 and 4 on route_05: 62.02% of the L inside the outline goal, 591 hold buffers, and setup +50.4 ps and hold +2.0 ps at sign-off. R25 is closed by ``make handoff_checks``, which passes on route_05. R26 is closed by run feed_01 and sign-off run 5, which judged the drop at the feed points that R32 requires. R27 to R31 are closed by the bench runs named in their rows, which pass on the RTL of ``0e4ca08`` with the interface as revised for R31, and sign-off run 4 ran the sign-off list of them (16 bench items, mutants 86.7%).
 
 R32 to R37 are closed by the runs and checks named in their rows, on route_06, the layout of release 1.1: sign-off run 5 passed with the feed of R32, ``make handoff_checks`` and ``make macro_bound`` passed on its hand-off, and ``check_scan_enable`` ran in the same ``make signoff``.
+
+R38 stays partly open. Sign-off run 6 passed release 1.2 (route_07) with the locked testbench, 93,748 instances and the chunk time unchanged, and the instance row stays in ``signoff/pending`` with that figure.

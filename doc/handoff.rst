@@ -75,7 +75,7 @@ The bounds on the reset pins are not in the views. ``core_rst_n`` and ``fabric_r
      - 2 ps
      - the view puts the port net's capacitance on its driver as one load, and leaves out the wire's own delay and its effect on the slew
 
-On the hand-off of route_06 the check passes with 1,892 port checks at each corner. The next table gives the largest differences (view minus routed slack).
+On the hand-off of route_07 the check passes with 1,892 port checks at each corner. The next table gives the largest differences (view minus routed slack).
 
 .. list-table::
    :header-rows: 1
@@ -87,22 +87,22 @@ On the hand-off of route_06 the check passes with 1,892 port checks at each corn
      - late output
      - early output
    * - slow
-     - -0.06 ps
-     - +0.01 ps
-     - +1.36 ps
-     - -1.34 ps
+     - -0.02 ps
+     - -0.01 ps
+     - +1.86 ps
+     - -1.64 ps
    * - typical
-     - -0.05 ps
-     - -0.01 ps
-     - -0.60 ps
-     - -0.82 ps
+     - -0.02 ps
+     - +0.01 ps
+     - +0.62 ps
+     - -0.70 ps
    * - fast
-     - -0.05 ps
-     - -0.01 ps
-     - +0.49 ps
-     - -0.71 ps
+     - -0.02 ps
+     - +0.01 ps
+     - -0.49 ps
+     - -0.51 ps
 
-Inputs agree to 0.06 ps and outputs to 1.4 ps, because every port is registered next to its pin and the port nets are short. An output whose last register lies far from its pin comes closer to the limit. On a trial layout before route_06 the view of ``scan_out[13]`` gave 2.06 ps more late slack than the routed netlist, and the check failed there.
+Inputs agree to 0.02 ps and outputs to 1.9 ps, because every port is registered next to its pin and the port nets are short. An output whose last register lies far from its pin comes closer to the limit, as ``m_axis_row_tdata[1]`` does in route_07 (+1.86 ps against the 2 ps allowed). On a trial layout before route_06 the view of ``scan_out[13]`` gave 2.06 ps more late slack than the routed netlist, and the check failed there.
 
 Estimates
 ---------
@@ -119,22 +119,22 @@ The SRAM macro has a typical view only, and the slow and fast corners use it wit
    :header-rows: 1
    :widths: 34 22 22 22
 
-   * - route_06
+   * - route_07
      - typical view
      - slow bound (SS)
      - fast bound (FF)
    * - delay ratio taken (measured range)
      - 
-     - 1.511 (1.286 to 1.511)
-     - 0.712 (0.712 to 0.803)
+     - 1.501 (1.290 to 1.501)
+     - 0.716 (0.716 to 0.799)
    * - clock to ``rd_out``
      - 218.0 ps
-     - 329.3 ps
-     - 155.1 ps
+     - 327.3 ps
+     - 156.1 ps
    * - setup, hold
      - 50.0 ps, 50.0 ps
-     - setup 75.5 ps
-     - hold 70.3 ps
+     - setup 75.1 ps
+     - hold 69.8 ps
    * - derate on the macro
      - 10%
      - 5%
@@ -144,33 +144,33 @@ The SRAM macro has a typical view only, and the slow and fast corners use it wit
    :header-rows: 1
    :widths: 20 20 20 20 20
 
-   * - macro pins (route_06)
+   * - macro pins (route_07)
      - SS setup, sign-off view
      - SS setup, bound
      - FF hold, sign-off view
      - FF hold, bound
    * - address
-     - +349.1 ps
-     - +323.6 ps
-     - +33.6 ps
-     - +13.3 ps
+     - +360.7 ps
+     - +335.6 ps
+     - +38.9 ps
+     - +19.1 ps
    * - enables
-     - +326.2 ps
-     - +300.7 ps
-     - +33.5 ps
-     - +13.2 ps
+     - +348.1 ps
+     - +323.0 ps
+     - +23.4 ps
+     - +3.6 ps
    * - write data
-     - +291.1 ps
-     - +265.6 ps
-     - +38.5 ps
-     - +18.2 ps
+     - +290.0 ps
+     - +264.9 ps
+     - +40.0 ps
+     - +20.2 ps
    * - read data
-     - +308.6 ps
-     - +199.6 ps
-     - +103.7 ps
-     - +54.5 ps
+     - +317.0 ps
+     - +210.2 ps
+     - +98.2 ps
+     - +49.9 ps
 
-Every macro path of route_06 meets the bound. The worst setup slack at SS is +199.6 ps, on the read data of ``g_sram[18]``, and the worst hold slack at FF is +13.2 ps, at ``ce_in`` of ``g_sram[14]``. The minimum periods in the slow and fast views still use the typical view. The read delay of the view does not grow with its load, which a real macro's would, so the read bound holds only as far as the flat table does (run macro_bound_01).
+Every macro path of route_07 meets the bound. The worst setup slack at SS is +210.2 ps, on the read data of ``g_sram[20]``, and the worst hold slack at FF is +3.6 ps, at ``ce_in`` of ``g_sram[15]``, whose clock leads its port registers by the least (46.7 ps at FF, against 53.2 ps at the least in route_06, which kept +13.2 ps). The minimum periods in the slow and fast views still use the typical view. The read delay of the view does not grow with its load, which a real macro's would, so the read bound holds only as far as the flat table does (run macro_bound_01).
 
 No port arc of the views passes through a macro, because every port is registered next to its pin. The typical view and the GDS do not depend on the estimate, but the GDS has no layout inside the macros.
 
@@ -186,7 +186,7 @@ The copy is made beside the target and replaces it only once it has passed, and 
 Checks
 ------
 
-``make handoff_checks`` runs three checks on the hand-off. Each was seen to fail on a hand-edited copy of its input, as listed. All three pass on the hand-off of route_06, in the project's build and in the clean build of sign-off run 5.
+``make handoff_checks`` runs three checks on the hand-off. Each was seen to fail on a hand-edited copy of its input, as listed. All three pass on the hand-off of route_07, in the project's build and in the clean build of sign-off run 6, as they did on route_06 in sign-off run 5.
 
 .. list-table::
    :header-rows: 1
@@ -195,7 +195,7 @@ Checks
    * - target
      - checks
      - seen to fail on
-     - result on route_06
+     - result on route_07
    * - ``check_abstract``
      - ``SIZE`` against the outline, obstructions over the whole L on M1 to M7, nothing inside the notch on any layer, an ``OVERLAP`` shape equal to the L, no pin, obstruction or supply wire of the routed DEF past the L, each signal pin on its edge and layer and each port with a pin, the supply pins equal to the M7 straps of the routed DEF, no layer above M7
      - a copy of the LEF with six edits, one for each of the first checks, the earlier abstract, whose obstructions listed the block's shapes one by one and left 2,300 to 29,800 um² of the L open on each layer, and the abstract of release 1.0, which has no overlap shape and whose 108 strap pins, with 155 supply wires of its DEF, reach past the L

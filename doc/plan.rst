@@ -369,84 +369,105 @@ The unit estimates add up to about 28,000 flops and 54,000 other cells, or about
 Measured size
 ~~~~~~~~~~~~~
 
-The network came out half again as large as estimated, and the merger larger still, because every way and node carries its own registers for the head, the prefetch entries and the skid. Synthesis of the RTL of ``0e4ca08`` gives 87,726 cells with the flat netlist that the layout uses. The count by unit comes from a second build that keeps every module (``make unit-counts``), which optimises less across units and gives 92,628 in all.
+The network came out half again as large as estimated, and the merger larger still, because every way and node carried its own registers for the head, the prefetch entries and the skid. Synthesis of the RTL of ``0e4ca08`` gives 87,726 cells with the flat netlist that the layout uses. The count by unit comes from a second build that keeps every module (``make unit-counts``), which optimises less across units and gives 92,628 in all. Release 1.2 took the skid registers out of the seven tree nodes and the block copy out of the run writer (commits ``8e3c214`` and ``0e66584``, run rtl_01), which brings the flat netlist to 83,798 cells.
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 25 25
+   :widths: 40 20 20 20
 
    * - unit
      - estimate
-     - cells, hierarchy kept
+     - RTL of ``0e4ca08``
+     - RTL of ``0e66584``
    * - ``mts_bitonic``
      - 27,000 cells
      - 39,677
+     - 39,585
    * - ``mts_merger`` with 8 ways, 7 nodes and 8 arbiters
      - 16,000 cells
      - 23,223
+     - 21,170
    * - ``mts_chunk_buffers``
      - 4.9k flops
      - 12,929
+     - 12,932
    * - ``mts_slot_buffer``
      - 2.3k flops
      - 4,554
+     - 4,526
    * - ``mts_trace_in``
      - 1.6k flops
      - 4,354
+     - 4,455
    * - ``mts_run_writer``
      - 1.3k flops
      - 2,928
+     - 2,126
    * - ``mts_row_out``
      - 1.4k flops
      - 2,374
+     - 2,368
    * - ``mts_continuity``
      - 0.4k flops
      - 922
+     - 927
    * - ``mts_cdc`` and ``mts_ahb_regs``
      - 1.2k flops
      - 1,013
+     - 1,020
    * - ``mts_pass_seq``, top level and reset synchronizers
      - small
      - 396
+     - 397
    * - macros and clock gate cells
      -
      - 258
+     - 255
    * - total
      - about 82,000
      - 92,628 (87,726 flat)
+     - 89,761 (83,798 flat)
 
-The flow then adds cells in each stage. The table counts the instances of the final DEF by the names that each stage gives its cells, without taps and fill (run route_05).
+The flow then adds cells in each stage. The table counts the instances of the final DEF by the names that each stage gives its cells, without taps and fill, with the ties counted as synthesized cells.
 
 .. list-table::
    :header-rows: 1
-   :widths: 60 20 20
+   :widths: 52 16 16 16
 
    * - source
      - estimate
-     - route_05
+     - route_05 (release 1.0)
+     - route_07 (release 1.2)
    * - synthesized cells after scan stitching and placement repair (macros included)
      - 82,000
      - 87,387
+     - 82,148
    * - placement and timing repair (buffers, resized and rebuilt logic)
      -
      - 8,845
+     - 7,219
    * - input and output port buffers
      -
      - 287
+     - 306
    * - clock trees
      - 1,300
      - 1,461
+     - 1,504
    * - ``scan_en`` and reset trees
      - 1,300
      - 1,308
+     - 1,181
    * - hold repair at the tree, routing and ECO stages
      - 7,000
      - 658
+     - 1,414
    * - total
      - about 93,000
      - 99,946
+     - 93,772
 
-The estimate missed the synthesized size by about 6,000 and left out placement repair, which took 8,845 cells, while hold repair took a tenth of what was planned once the scan chains followed the clock gates (run route_03). The block stays about 15,000 instances over the specification's 85,000 with ``SORT_BLOCK`` = 16, and this stands open in ``signoff/pending``. ``SORT_BLOCK`` = 8 gave 55,524 cells at synthesis (run synth_01), further from the target.
+The estimate missed the synthesized size by about 6,000 and left out placement repair, which took 8,845 cells in route_05, while hold repair took a tenth of what was planned once the scan chains followed the clock gates (run route_03). Release 1.2 recovered 6,174 instances. The RTL gave 3,928 of them at synthesis, and the placement of run place_02, which keeps none of the placer's own buffering, sizes instead of buffering at placement and ties each macro's unused pins to one tie, gave most of the rest, while hold repair took more (runs rtl_01, place_02 and route_07). The block stays about 8,700 instances over the specification's 85,000 with ``SORT_BLOCK`` = 16, and this stands open in ``signoff/pending``. About 21,000 inverters remain, five sixths of them on a flop's inverting output. Synthesis could store 13,000 registers as their complement and save about 8,000 instances, but sign-off pairs every register with the RTL by name and value, so that would have to be written into the RTL, unit by unit (run synth_02). ``SORT_BLOCK`` = 8 gave 55,524 cells at synthesis (run synth_01), further from the target.
 
 Floorplan
 ---------
@@ -589,4 +610,4 @@ The RTL was frozen at commit ``df03353``, after the first full pass to GDS (run 
    * - cells, taps and macros over the L
      - 62.02%
 
-Each tier is 173.0 um long, so the four channels between its macros are 9.8 um wide, and tier C starts where tier B's last macro ends. ``check_floorplan`` takes the figure from the scan stage's database, as the outline was fixed, and fails outside 61.5% to 62.5%. After placement and its repairs the cells and taps take 17,706 um² (63.0%, run route_05).
+Each tier is 173.0 um long, so the four channels between its macros are 9.8 um wide, and tier C starts where tier B's last macro ends. ``check_floorplan`` takes the figure from the scan stage's database, as the outline was fixed. It fails above 62.5% and whenever the outline differs from release 1.0's, which the top level has placed, and it lets the figure fall as area is recovered (61.10% in route_07). After placement and its repairs the cells and taps take 17,706 um² (63.0%, run route_05).
