@@ -54,6 +54,8 @@ Timing models
 
 Each view is written in a session of its own, with only its corner's cells loaded, from the ``func`` constraints without their driving cells. The top level adds its own drivers. The views carry the block's clock trees and its derates (5% on cells and nets, 10% on the SRAM macros), so a top level that derates its cells should leave the block's instance out. The tool leaves the derates out of the clock-to-output arcs, and ``flow/views.tcl`` scales those arcs by the late and early derates afterwards. It also gives each header its corner's process, voltage and temperature, which the tool writes as 0.70 V and 25 C at every corner.
 
+The port tables are then timed again on the routed port nets, in the same session. The tool times each input's wire for a step at the port, so a slow edge made setup up to 3.9 ps optimistic on the longest input nets (``ahb_hwdata[19]``, 18.4 fF of wire, at 40 ps and at every corner). It times each output's wire only at a few loads from its driver's own table, and the delay bends between those points because the wire's resistance shields the outside load. With 5 fF outside, ``m_axis_row_tdata[1]`` (22.6 fF of wire behind an INVx2) came out 1.86 ps early at SS. So every column of an input's setup and hold tables takes the routed change of slack at that slew, and every output table is timed at its own points and at more loads 2.5 to 10 fF apart, up to its last point. The clock port's wire needed nothing, because every arc starts at the clock pin, and the views agree with the routed block at clock slews of 0 and 40 ps. A table is timed again only where the routed time at the net's own load lies within 1 ps of the view, which shows that both count from the same edge and derate.
+
 The bounds on the reset pins are not in the views. ``core_rst_n`` and ``fabric_rst_n`` are bounded by 714 ps and 2 ns without clock latency, while the views give each an ordinary setup arc against its clock. There is no ``shift`` view, so the top level times the scan ports in ``shift`` from the netlist, the SPEF and ``cavern_mts_shift.sdc``.
 
 ``make check_timing_model`` compares every port of each view with the routed netlist and its SPEF, timed by the same tool with every port delay counted from the clock's edge at the port. For each edge at the port it compares the worst setup and hold slack of every input and the late and early slack of every output, within these limits.
@@ -73,9 +75,9 @@ The bounds on the reset pins are not in the views. ``core_rst_n`` and ``fabric_r
    * - outputs
      - 2 ps
      - 2 ps
-     - the view puts the port net's capacitance on its driver as one load, and leaves out the wire's own delay and its effect on the slew
+     - the view is timed on the port net at its table's load points and interpolates between them
 
-On the hand-off of route_07 the check passes with 1,892 port checks at each corner. The next table gives the largest differences (view minus routed slack).
+The check passes with 1,892 port checks at each corner. The next table gives the largest differences (view minus routed slack) on release 1.2's layout (route_07), before and after the port tables are timed again. They are to be refreshed from the sign-off build of release 1.3.
 
 .. list-table::
    :header-rows: 1
@@ -86,23 +88,67 @@ On the hand-off of route_07 the check passes with 1,892 port checks at each corn
      - hold
      - late output
      - early output
-   * - slow
+   * - slow, before
      - -0.02 ps
      - -0.01 ps
-     - +1.86 ps
-     - -1.64 ps
-   * - typical
+     - +1.86 ps (``m_axis_row_tdata[1]``)
+     - -1.64 ps (``m_axis_row_tdata[1]``)
+   * - slow, after
+     - -0.02 ps
+     - -0.01 ps
+     - +0.10 ps (``scan_out[4]``)
+     - -0.09 ps (``scan_out[4]``)
+   * - typical, before
      - -0.02 ps
      - +0.01 ps
-     - +0.62 ps
-     - -0.70 ps
-   * - fast
+     - +0.62 ps (``m_axis_row_tdata[1]``)
+     - -0.70 ps (``m_axis_row_tdata[1]``)
+   * - typical, after
      - -0.02 ps
      - +0.01 ps
-     - -0.49 ps
-     - -0.51 ps
+     - +0.08 ps (``scan_out[4]``)
+     - -0.07 ps (``scan_out[4]``)
+   * - fast, before
+     - -0.02 ps
+     - +0.01 ps
+     - -0.49 ps (``scan_out[1]``)
+     - -0.51 ps (``m_axis_row_tdata[152]``)
+   * - fast, after
+     - -0.02 ps
+     - +0.01 ps
+     - +0.06 ps (``scan_out[4]``)
+     - -0.09 ps (``m_axis_row_tdata[44]``)
 
-Inputs agree to 0.02 ps and outputs to 1.9 ps, because every port is registered next to its pin and the port nets are short. An output whose last register lies far from its pin comes closer to the limit, as ``m_axis_row_tdata[1]`` does in route_07 (+1.86 ps against the 2 ps allowed). On a trial layout before route_06 the view of ``scan_out[13]`` gave 2.06 ps more late slack than the routed netlist, and the check failed there.
+The check itself drives every input with a step and loads every output with 5 fF. The same comparison was run by hand with other inputs on the same layout, and gave these largest differences over the three corners.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - condition
+     - before
+     - after
+   * - outputs loaded with 10 fF
+     - +2.07 ps, late (``m_axis_row_tdata[1]``, SS)
+     - -0.10 ps, late (``m_axis_row_tdata[26]``, SS)
+   * - outputs loaded with 20 fF
+     - +1.49 ps, late (``m_axis_row_tdata[61]``, SS)
+     - +0.02 ps
+   * - inputs with a 40 ps edge
+     - +3.87 ps, setup (``ahb_hwdata[19]``, TT and FF)
+     - -0.02 ps, setup
+   * - inputs with a 100 ps edge
+     - +5.89 ps, setup (``ahb_hwdata[19]``, SS)
+     - +0.51 ps, setup (``ahb_hwdata[19]``, SS)
+   * - clock ports with a 40 ps edge
+     - +1.86 ps, late (``m_axis_row_tdata[1]``, SS)
+     - +0.10 ps, late (``scan_out[4]``, SS)
+
+The remaining differences are listed here, because the check does not see them:
+
+- At 100 ps the input slew lies between the table's points at 80 and 160 ps, and setup comes out up to 0.51 ps optimistic at SS. The slew axis is the tool's own.
+- An output loaded past its ``max_capacitance`` lies beyond the table, and the view extrapolates (1.9 ps at 100 fF on ``m_axis_row_tdata[159]``).
+- Each input's pin capacitance is the whole port net as one load. A top-level driver sees it without the wire's resistance, so it comes out slower than in the block's own timing. With a BUFx4 at every data input, setup in the views was up to 9.1 ps pessimistic and hold up to 6.6 ps optimistic (``ahb_hwdata[19]``, SS). With one at each clock port as well, the early outputs were up to 3.8 ps optimistic (``ahb_hrdata[12]``, SS). A Liberty pin has one capacitance, so the views cannot hold this. The top level should therefore time the block's input nets from the SPEF, or allow 7 ps of hold at those inputs.
 
 Estimates
 ---------
@@ -202,7 +248,7 @@ Checks
      - 674 signal pins (326 west, 259 south, 89 north) and 54 straps each of VDD and VSS, the overlap shape equal to the L, nothing in the notch or past the L
    * - ``check_timing_model``
      - each view against the routed netlist, as above, each view's header against its corner's cells, and each SDC read at each corner
-     - a copy of the slow view with one setup value 5 ps lower and 0.70 V in its header, the earlier views without the scaling of their clock-to-output arcs, and the earlier SDC, whose driving cells named the slow library
+     - a copy of the slow view with one setup value 5 ps lower and 0.70 V in its header, a copy of the slow view with the late rising arc of ``m_axis_row_tdata[1]`` 3 ps later (late -3.00 ps, one fault), the earlier views without the scaling of their clock-to-output arcs, and the earlier SDC, whose driving cells named the slow library
      - 1,892 port checks a corner within the limits above, and each header with its corner's conditions
    * - ``check_layer_restriction``
      - the platform's routing layers and every file of the platform that the flow reads, the routed DEF, the LEF and the GDS, for any layer above M7
