@@ -23,10 +23,9 @@ PROCESS = {"slow": "SS", "typical": "TT", "fast": "FF"}
 # through its net in both, so they agree to the rounding of the tables. On
 # route_01 one input (s_axis_trace_tvalid) read up to 4.7 ps worse in the
 # view, for a reason we did not find, and a view that is pessimistic hides no
-# fault, so inputs may be pessimistic by up to 10 ps. An output's net is a
-# lumped load on its driver in the view, which leaves out the wire's own delay
-# and slew, 1.2 ps at most on these short nets (route_01). On route_05 every
-# input agreed within 0.12 ps and every output within 1.0 ps.
+# fault, so inputs may be pessimistic by up to 10 ps. An output is timed on
+# its net at the load points of its table and interpolated between them. On
+# route_07 every input agreed within 0.02 ps and every output within 0.10 ps.
 TOLERANCE = {"setup": (0.5, 10.0), "hold": (0.5, 10.0), "late": (2.0, 2.0), "early": (2.0, 2.0)}
 KINDS = {f"{kind}_{edge}": kind for kind in TOLERANCE for edge in ("rise", "fall")}
 
