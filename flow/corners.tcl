@@ -67,6 +67,113 @@ proc repair_hold {margin {setup_guard 0}} {
   return [expr {[llength [$block getInsts]] - $before}]
 }
 
+# Extracted parasitics
+# The routed block is extracted in OpenROAD from its DEF, and the SPEF is read
+# for each corner on its own, as sign-off reads it. The router's own
+# extraction read the fast corner's hold 1.2 ps better than sign-off on
+# route_07 (run hold_01).
+proc read_extracted_parasitics {stem} {
+  write_def $stem.def
+  set ::env(EXTRACT_DEF) $stem.def
+  set ::env(EXTRACT_SPEF) $stem.spef
+  exec openroad -no_splash -no_init -exit [file join $::root flow extract.tcl] > $stem.extract.log 2>@1
+  foreach corner $::corners {
+    read_spef -corner $corner $stem.spef
+  }
+}
+
+# Repair rounds on the routed block
+# Each round runs the repair script, legalizes only new and resized cells,
+# routes again every net whose pins changed or moved, and extracts. The new
+# wires move hold by a few ps (in run route_05 an AHB input repaired to +5 ps
+# came out at +1.2 ps once routed), so another round follows while the worst
+# hold stays more than 1 ps under the margin.
+proc repair_rounds {summary stem rounds hold_margin repair} {
+  set block [ord::get_db_block]
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set before {}
+    foreach inst [$block getInsts] {
+      dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
+    }
+    set pins_before {}
+    foreach net [$block getNets] {
+      if {[$net getSigType] in {SIGNAL CLOCK}} {
+        dict set pins_before [$net getName] [$net getITermCount]
+      }
+    }
+
+    global_route -start_incremental
+    set hold_buffers [uplevel #0 $repair]
+
+    # Cells that the repair left alone are locked, so that only new and
+    # resized cells move and the wiring of the rest stays valid.
+    set locked {}
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+          && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    }
+    detailed_placement
+    foreach inst $locked {
+      $inst setPlacementStatus PLACED
+    }
+    check_placement
+
+    # A net keeps its old wires after its pins move or change, and the router
+    # would take them as sound, so they are removed and the net is routed again.
+    set touched {}
+    set edited 0
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if {[dict exists $before $name] && [dict get $before $name] eq
+          [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]} {
+        continue
+      }
+      incr edited
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+          dict set touched [$net getName] $net
+        }
+      }
+    }
+    foreach net [$block getNets] {
+      set name [$net getName]
+      if {[$net getSigType] in {SIGNAL CLOCK}
+          && (![dict exists $pins_before $name] || [dict get $pins_before $name] != [$net getITermCount])} {
+        dict set touched $name $net
+      }
+    }
+    dict for {name net} $touched {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+    note $summary "round $round: edited cells $edited, of them hold buffers $hold_buffers, nets routed again [dict size $touched]"
+    if {$edited == 0} {
+      global_route -end_incremental
+      break
+    }
+
+    clear_congestion
+    global_route -end_incremental -congestion_report_file $::report_dir/[file tail $stem]_congestion.rpt
+    detailed_route -output_drc $::report_dir/[file tail $stem]_drc.rpt -bottom_routing_layer M2 \
+      -top_routing_layer $::top_layer
+    global_connect
+
+    read_extracted_parasitics $stem
+    set worst_hold [tcl::mathfunc::min {*}[lmap corner $::corners {worst_slack -min -scene $corner}]]
+    note $summary [format "round %d: worst hold %.1f ps" $round $worst_hold]
+    if {$worst_hold >= $hold_margin - 1.0} {
+      break
+    }
+  }
+}
+
 # Port budgets follow the tree, so once it stands the SDC is read again
 proc read_constraints_with_tree {} {
   set ::clock_tree_built 1

@@ -1,5 +1,5 @@
 # Finish: fill, final database and netlist, parasitics, constraints and abstract
-set previous_stage 8_eco
+set previous_stage 8_hold
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] corners.tcl]
 read_constraints_with_tree
@@ -29,9 +29,7 @@ write_verilog -remove_cells {FILLER* TAPCELL*} $handoff_dir/$design.v
 # Parasitics
 # The kit has one set of RC rules, so this extraction serves every corner.
 # The hand-off gets a copy of it under each corner's name.
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $layout_dir/9_final.spef
-read_spef $layout_dir/9_final.spef
+read_extracted_parasitics $layout_dir/9_final
 
 # Constraints
 # write_sdc names the library of each driving cell, which is the slow

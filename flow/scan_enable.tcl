@@ -38,7 +38,9 @@ read_db $layout_dir/9_final.odb
 foreach corner $corners {
   define_scene $corner -liberty [concat $libraries($corner) $platform_dir/lib/NLDM/$macro_master.lib]
 }
-read_spef $layout_dir/9_final.spef
+foreach corner $corners {
+  read_spef -corner $corner $layout_dir/9_final.spef
+}
 
 # Constraints
 # These are the shift constraints with the case on scan_en lifted, so that
