@@ -133,10 +133,13 @@ detailed_placement
 # The SRAM clock pins are built early, so that each leads its port registers
 # by $macro_clock_lead at the fast corner. A latency on the macro pin is
 # built into the tree as skew and then removed. The builder sets it at the
-# slow corner, and 100 ps there gave leads of about 50 to 60 ps at the fast
-# corner. Making the port registers 80 ps late instead left 4,800 ends under
-# hold before repair (3,500 this way) and missed setup by 63 ps more.
-set macro_clock_skew 100
+# slow corner, and 100 ps there gave leads of 46.7 to 60 ps at the fast
+# corner on route_07. The SRAM bound then kept only 3.6 ps of hold at the
+# macro with the least lead, against 6 ps that the top level needs, so the
+# macros are now asked for 115 ps. Making the port registers 80 ps late
+# instead left 4,800 ends under hold before repair (3,500 this way) and
+# missed setup by 63 ps more.
+set macro_clock_skew 115
 
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq $macro_master} {
