@@ -380,6 +380,11 @@ def scale(points_file, platform_dir, macro_lib, out_dir):
 # Report
 
 CHECKS = (("slow", "setup"), ("fast", "hold"))
+
+# Least slack of each check in ps. Flat timing at the top level reads hold
+# inside a block 4 to 6 ps worse than the block alone, so the block keeps 6 ps
+# of hold for the top level at every macro path too.
+LEAST_SLACK = {"setup": 0.0, "hold": 6.0}
 VIEWS = (("signoff", ", sign-off view"), ("bound", ""))
 PIN_GROUPS = ("address", "enable", "write_data", "read_data")
 
@@ -427,9 +432,9 @@ def report(out_dir, report_file):
     for corner, check in CHECKS:
         slack, pin = min(worst[("bound", corner, check, group)] for group in PIN_GROUPS)
         summary.append(f"bound {corner} {check} worst {slack:.1f} ps at {pin}")
-        if slack < 0:
-            failing.append(f"{corner} {check} {slack:.1f} ps")
-    summary.append("macro_bound " + ("FAIL: negative slack, " + ", ".join(failing) if failing else "PASS"))
+        if slack < LEAST_SLACK[check]:
+            failing.append(f"{corner} {check} {slack:.1f} ps, under {LEAST_SLACK[check]:.1f} ps")
+    summary.append("macro_bound " + ("FAIL: " + ", ".join(failing) if failing else "PASS"))
     Path(report_file).write_text("\n".join(summary + [""] + lines) + "\n")
     print("\n".join(summary))
     return 1 if failing else 0

@@ -6,6 +6,13 @@ patience = 3
 [vars]
 feed = "signoff/cavern_mts.feed.toml"
 
+# Flat timing at the top level reads hold inside the block 4 to 6 ps worse
+# than the block alone, so the block keeps 6 ps over both modes and every
+# corner, with the 8 ps of hold uncertainty still in.
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.006
+
 [files]
 synth = "build/cavern_mts/synth.v"
 def = "build/cavern_mts/final.def"
