@@ -2,7 +2,7 @@
 
 HANDOFF_DIR ?= $(BUILD_DIR)/handoff
 FINAL_DEF   ?= $(BUILD_DIR)/final.def
-LATE_SHARED := $(LAYOUT_SHARED) flow/corners.tcl
+LATE_SHARED := $(LAYOUT_SHARED) flow/corners.tcl flow/extract.tcl
 
 export HANDOFF_DIR FINAL_DEF
 
@@ -18,7 +18,11 @@ $(LAYOUT_DIR)/8_eco.odb: $(LAYOUT_DIR)/7_route.odb flow/eco.tcl $(LATE_SHARED)
 	$(call layout_stage,flow/eco.tcl,8_eco)
 	cat $(LAYOUT_DIR)/reports/8_eco_summary.txt
 
-$(LAYOUT_DIR)/9_final.odb: $(LAYOUT_DIR)/8_eco.odb flow/finish.tcl $(LATE_SHARED)
+$(LAYOUT_DIR)/8_hold.odb: $(LAYOUT_DIR)/8_eco.odb flow/hold.tcl $(LATE_SHARED)
+	$(call layout_stage,flow/hold.tcl,8_hold)
+	cat $(LAYOUT_DIR)/reports/8_hold_summary.txt
+
+$(LAYOUT_DIR)/9_final.odb: $(LAYOUT_DIR)/8_hold.odb flow/finish.tcl $(LATE_SHARED)
 	$(call layout_stage,flow/finish.tcl,9_final)
 	cat $(LAYOUT_DIR)/reports/9_final_summary.txt
 
@@ -32,10 +36,11 @@ $(HANDOFF_DIR)/$(DESIGN)_%.lib: $(LAYOUT_DIR)/9_final.odb $(HANDOFF_DIR)/$(DESIG
   $(LAYOUT_SHARED)
 	$(call layout_stage,flow/views.tcl,views_$*)
 
-.PHONY: cts route eco finish views
+.PHONY: cts route eco hold finish views
 cts: $(LAYOUT_DIR)/6_cts.odb
 route: $(LAYOUT_DIR)/7_route.odb
 eco: $(LAYOUT_DIR)/8_eco.odb
+hold: $(LAYOUT_DIR)/8_hold.odb
 finish: $(LAYOUT_DIR)/9_final.odb
 views: $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_DIR)/$(DESIGN)_$(corner).lib)
 
@@ -86,7 +91,7 @@ clock_report: $(LAYOUT_DIR)/9_final.odb flow/clock_report.tcl $(LATE_SHARED)
 
 # SRAM paths of the routed block with the macro's typical view scaled to the
 # slow and fast corners by the kit's own cells, beside the sign-off's view.
-# A negative slack fails the target, because the hand-off states this bound.
+# A slack under the least that the hand-off states fails the target.
 MACRO_BOUND_DIR     := $(BUILD_DIR)/macro_bound
 MACRO_BOUND_REPORT  := $(BUILD_DIR)/reports/macro_bound.txt
 MACRO_BOUND_LIBRARY ?= $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
