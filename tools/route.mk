@@ -107,3 +107,27 @@ macro_bound: $(LAYOUT_DIR)/9_final.odb $(LAYOUT_DIR)/9_final.spef $(MACRO_BOUND_
 	$(call MACRO_BOUND_RUN,slow,bound)
 	$(call MACRO_BOUND_RUN,fast,bound)
 	python3 flow/macro_bound.py report $(MACRO_BOUND_DIR) $(MACRO_BOUND_REPORT)
+
+# Leakage by Vt class of the finished block, a session for each corner with
+# that corner's libraries only
+LEAKAGE_DIR     := $(BUILD_DIR)/leakage
+LEAKAGE_REPORT  ?= $(BUILD_DIR)/reports/leakage.txt
+LEAKAGE_DB      ?= $(LAYOUT_DIR)/9_final.odb
+LEAKAGE_SPEF    ?= $(LAYOUT_DIR)/9_final.spef
+LEAKAGE_CORNERS ?= slow typical fast
+
+.PHONY: leakage
+leakage: $(LEAKAGE_DB) $(LEAKAGE_SPEF) flow/leakage.tcl flow/config.tcl
+	rm -rf $(LEAKAGE_DIR) $(LEAKAGE_REPORT)
+	mkdir -p $(LEAKAGE_DIR) $(dir $(LEAKAGE_REPORT))
+	for corner in $(LEAKAGE_CORNERS); do \
+	  LEAKAGE_CORNER=$$corner LEAKAGE_DIR=$(LEAKAGE_DIR) LEAKAGE_DB=$(LEAKAGE_DB) LEAKAGE_SPEF=$(LEAKAGE_SPEF) \
+	    $(LAYOUT_RUN) flow/leakage.tcl > $(LEAKAGE_DIR)/$$corner.log 2>&1 \
+	    || { grep -E '^(Error|\[ERROR)' $(LEAKAGE_DIR)/$$corner.log || tail -5 $(LEAKAGE_DIR)/$$corner.log; exit 1; }; \
+	  grep -q "^$$corner .* total " $(LEAKAGE_DIR)/$$corner.txt \
+	    || { echo "leakage: no total at $$corner"; exit 1; }; \
+	done
+	{ echo "# Leakage of $(notdir $(LEAKAGE_DB)) by Vt class, written by make leakage (flow/leakage.tcl)"; \
+	  echo "# corner, process, class, cells, area (um2), leakage (mW), share of the block"; \
+	  cat $(foreach corner,$(LEAKAGE_CORNERS),$(LEAKAGE_DIR)/$(corner).txt); } > $(LEAKAGE_REPORT)
+	cat $(LEAKAGE_REPORT)
