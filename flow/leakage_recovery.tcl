@@ -71,10 +71,11 @@ proc leakage_by_scene {} {
 # is undone if a pin that it moves ends under the setup guard at any corner,
 # unless that pin gained. Clock tree cells, spares and dont_touch cells keep
 # their flavor.
-# An LVT input is lighter, so the driver speeds up and its other loads lose
-# hold (0.1 ps typically, 2.4 ps at most on release 1.2). Hold may fall only
-# where it stays at hold_floor or above, twice the ECO's hold margin, so no
-# end nearer its limit loses any.
+# A swap can also cost hold. An LVT input is lighter, so its driver speeds up
+# and the driver's other loads lose up to 0.6 ps, and an LVT flop needs up to
+# 2.4 ps more hold at D (release 1.2). Hold may fall only where it stays at
+# hold_floor or above, twice the ECO's hold margin, so no end nearer its
+# limit loses any.
 proc recover_leakage {channel setup_guard {hold_floor 10}} {
   set start [clock milliseconds]
   set block [ord::get_db_block]
