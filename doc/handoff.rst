@@ -174,6 +174,53 @@ Every macro path of route_07 meets the bound. The worst setup slack at SS is +21
 
 No port arc of the views passes through a macro, because every port is registered next to its pin. The typical view and the GDS do not depend on the estimate, but the GDS has no layout inside the macros.
 
+Leakage is given at each corner by Vt class. ``make leakage`` reads the final database and its SPEF once for each corner, with only that corner's cells and the macro's view loaded, and writes ``build/cavern_mts/reports/leakage.txt``. The figures below are release 1.2's layout (route_07, the build that sign-off run 6 passed), read with that report in run leakage_01. Other covers the fill and tap cells, which have no power view.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 16 16 16 16
+
+   * - class (route_07)
+     - cells
+     - area
+     - SS, 0.63 V, 100 C
+     - TT, 0.70 V, 25 C
+     - FF, 0.77 V, 0 C
+   * - LVT
+     - 82,518
+     - 15,908 um²
+     - 1.210 mW
+     - 0.124 mW
+     - 0.067 mW
+   * - SLVT
+     - 11,230
+     - 1,257 um²
+     - 0.732 mW
+     - 0.120 mW
+     - 0.076 mW
+   * - macros
+     - 24
+     - 33,708 um²
+     - 3.094 mW
+     - 3.094 mW
+     - 3.094 mW
+   * - other
+     - 979,708
+     - 28,155 um²
+     - 0
+     - 0
+     - 0
+   * - total
+     - 1,073,480
+     - 79,028 um²
+     - 5.035 mW
+     - 3.337 mW
+     - 3.237 mW
+
+SS is the worst corner. The SLVT cells are 12.0% of the standard cells and 7% of their area, but they give 38% of the standard cells' leakage at SS and half of it at TT. The macro rows are estimates, because the macro's typical view (128.9 uW each) serves every corner, while the kit's cells leak eight times as much at SS as at TT. The cells' figures are the Liberty's leakage by state at the timer's default signal probability of one half, not at the workload's activity, so the TT total lies slightly below the 3.37 mW that sign-off run 6 gave on the workload.
+
+Moving SLVT cells back to LVT where setup allows was tried on route_07 (run leakage_01). It took the SLVT share to 1.5% and the SS total to 4.605 mW, 8.5% less, while setup at SS fell from +31.0 ps to +25.0 ps. The change was to be kept only for a tenth or more, so route_07 keeps its cells.
+
 Layer restriction
 -----------------
 
