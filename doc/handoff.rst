@@ -174,7 +174,7 @@ Every macro path of route_07 meets the bound. The worst setup slack at SS is +21
 
 No port arc of the views passes through a macro, because every port is registered next to its pin. The typical view and the GDS do not depend on the estimate, but the GDS has no layout inside the macros.
 
-Leakage is given at each corner by Vt class. ``make leakage`` reads the final database and its SPEF once for each corner, with only that corner's cells and the macro's view loaded, and writes ``build/cavern_mts/reports/leakage.txt``. The figures below are release 1.2's layout (route_07, the build that sign-off run 6 passed), read with that report in run leakage_01. Other covers the fill and tap cells, which have no power view.
+Leakage is given at each corner by Vt class. ``make leakage`` reads the final database and its SPEF once for each corner, with only that corner's cells and the macro's view loaded, and writes ``build/cavern_mts/reports/leakage.txt``. The figures below are those of release 1.2's layout (route_07), read with that report in run leakage_01. Other covers the fill and tap cells, which have no power view.
 
 .. list-table::
    :header-rows: 1
