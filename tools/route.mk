@@ -136,3 +136,21 @@ leakage: $(LEAKAGE_DB) $(LEAKAGE_SPEF) flow/leakage.tcl flow/config.tcl
 	  echo "# corner, process, class, cells, area (um2), leakage (mW), share of the block"; \
 	  cat $(foreach corner,$(LEAKAGE_CORNERS),$(LEAKAGE_DIR)/$(corner).txt); } > $(LEAKAGE_REPORT)
 	cat $(LEAKAGE_REPORT)
+
+# The leakage recovery on a copy of the finished block, and its leakage
+# beside the block's own. The flow keeps the recovery only where it cuts the
+# worst corner's leakage by a tenth or more.
+LEAKAGE_TRIAL_DIR := $(BUILD_DIR)/leakage_trial
+export LEAKAGE_TRIAL_DIR
+
+.PHONY: leakage_trial
+leakage_trial: $(LAYOUT_DIR)/9_final.odb $(LAYOUT_DIR)/9_final.spef flow/leakage_trial.tcl flow/leakage_recovery.tcl \
+  $(LATE_SHARED)
+	rm -rf $(LEAKAGE_TRIAL_DIR)
+	mkdir -p $(LEAKAGE_TRIAL_DIR)
+	$(LAYOUT_RUN) flow/leakage_trial.tcl > $(LEAKAGE_TRIAL_DIR)/trial.log 2>&1 \
+	  || { tail -20 $(LEAKAGE_TRIAL_DIR)/trial.log; exit 1; }
+	cat $(LEAKAGE_TRIAL_DIR)/summary.txt
+	$(MAKE) --no-print-directory leakage
+	$(MAKE) --no-print-directory leakage LEAKAGE_DB=$(LEAKAGE_TRIAL_DIR)/9_final.odb \
+	  LEAKAGE_REPORT=$(LEAKAGE_TRIAL_DIR)/leakage.txt
