@@ -146,6 +146,85 @@ The trace input is offered a buffer only while the merger holds a chunk, or whil
 
 This cannot deadlock. The merger does not wait for the trace input, and a merge releases both its buffers with nothing but row credits, which the sink returns. When the merger goes idle it has just released P, and a waiting chunk starts in the next cycle. When it is idle with nothing waiting, the trace input holds at most one buffer and takes another only if one stays free. The only wait that can last is on the row sink, which is back-pressure and not deadlock. A short chunk goes through the same roles in fewer cycles.
 
+SRAM accesses
+-------------
+
+A macro is accessed in a cycle only when its port register holds an enable (``ce``), and every access moves exactly one record. Each record of a chunk is written once into every layout that the chunk passes through and read once out of it. A chunk of N records therefore makes N accesses of each kind in each step, 6N in all, every one of them in its own buffers P and S.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 12 12 12 40
+
+   * - step
+     - P reads
+     - P writes
+     - S reads
+     - S writes
+     - layout, with ``SORT_BLOCK`` = 16
+   * - fill
+     - 0
+     - N
+     - 0
+     - 0
+     - runs of 16 written
+   * - pass 1
+     - N
+     - 0
+     - 0
+     - N
+     - runs of 16 read, runs of 128 written
+   * - pass 2
+     - 0
+     - N
+     - N
+     - 0
+     - runs of 128 read, runs of 1,024 written
+   * - pass 3
+     - N
+     - 0
+     - 0
+     - 0
+     - runs of 1,024 read
+
+Within a buffer the striping rule spreads the records over the eight macros. Position ``q`` of a layout with runs of length ``L`` lies in bank ``(q + q div L) mod 8``. A whole run covers every bank ``L/8`` times, and a partial last run, run ``N div L``, starts in the bank of its run number. Every bank therefore takes ``N div 8`` records, and the remaining ``N mod 8`` records go one each to the banks from ``(N div L) mod 8`` upward, wrapping at bank 7. The step that reads a layout touches the same banks as the step that wrote it. With ``SORT_BLOCK`` = 8 the same rule holds for runs of 8, 64 and 512.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 30 30
+
+   * - N
+     - runs of 16, banks 0 to 7 (fill, pass 1 reads)
+     - runs of 128 (pass 1 writes, pass 2 reads)
+     - runs of 1,024 (pass 2 writes, pass 3 reads)
+   * - 1
+     - 1 0 0 0 0 0 0 0
+     - 1 0 0 0 0 0 0 0
+     - 1 0 0 0 0 0 0 0
+   * - 17
+     - 2 3 2 2 2 2 2 2
+     - 3 2 2 2 2 2 2 2
+     - 3 2 2 2 2 2 2 2
+   * - 300
+     - 37 37 38 38 38 38 37 37
+     - 37 37 38 38 38 38 37 37
+     - 38 38 38 38 37 37 37 37
+   * - 2,047
+     - 256 256 256 256 256 256 255 256
+     - 256 256 256 256 256 256 255 256
+     - 255 256 256 256 256 256 256 256
+   * - 2,048
+     - 256 in every bank
+     - 256 in every bank
+     - 256 in every bank
+
+For example, a chunk of 300 records has 18 full blocks and a last block of 12. In pass 1 its output runs are 128, 128 and 44 records long, and the last position, 299, lies in run 2 at bank (299 + 2) mod 8 = 5. Banks 2 to 5 take 38 records and the others 37.
+
+The short cases need no rule of their own. An odd chunk ends with a beat of one record, and its last block is short like that of any other chunk. The writer drops the padding ranks of a short block, so padding is never written or read. A chunk whose records fill its last block exactly and whose last beat carries none ends with an empty block, which writes nothing. A chunk with no records takes no buffer and makes no access. A chunk dropped by a core reset has made at most the accesses of the steps it had begun.
+
+A macro is never enabled while its buffer holds no chunk. A buffer holds a chunk from the cycle in which the trace input takes it with the chunk's first record, or the merger takes it as S at the start of pass 1, until its release (S when pass 3 starts, P when pass 3 ends). A core reset drops every chunk, and no macro may be enabled from the edge at which the reset clears the port registers until a record has been accepted after it. This covers the first cycles after each reset, because the writer's fill enables, the ways' request queues and the merge writer all start empty. It also means that a way issues no read after the last marker of its pass, and that an idle macro's enable stays low.
+
+In a stream of full chunks this comes to 12,288 accesses every 6,197 cycles, or about two of the 24 macros in a cycle, while the static drop analysis takes 5 mW for every macro (see Power grid). The testbench's ``access_count`` run checks each count of this section by chunk, buffer, macro and step, and the rule for idle buffers in every cycle.
+
 Throughput
 ----------
 
