@@ -16,7 +16,7 @@ BENCH_RUNS := test=workload test=random,seed=3 test=errors test=registers test=r
 
 MODEL_CASES := $(basename $(notdir $(wildcard tests/cases/*.case)))
 
-.PHONY: model bench
+.PHONY: model bench access_count
 
 model:
 	@mkdir -p $(BENCH_DIR)/model
@@ -40,7 +40,7 @@ $(BENCH_BINARY): $(BENCH_SOURCES)
 
 # Each run must end with BENCH PASS, ahead of the simulator's own closing lines
 # (which start with "- "); its log and wall time stay in BENCH_DIR
-bench: $(BENCH_BINARY)
+bench: $(BENCH_BINARY) access_count
 	@status=0; \
 	for run in $(BENCH_RUNS); do \
 	  args=$$(echo "+$$run" | sed 's/,/ +/g'); \
@@ -55,3 +55,27 @@ bench: $(BENCH_BINARY)
 	  fi; \
 	done; \
 	exit $$status
+
+# SRAM access counts, in a top of their own because they read the SRAM wrappers
+# inside the design, which the sign-off bench may not. ACCESS_RTL can point at a
+# scratch copy of the RTL.
+ACCESS_DIR ?= $(BENCH_DIR)/access
+ACCESS_RTL ?= $(sort $(wildcard rtl/*.v))
+ACCESS_SOURCES := $(ACCESS_RTL) tb/models/fakeram_256x128.v tb/access_count_tb.sv
+ACCESS_BINARY := $(ACCESS_DIR)/Vaccess_count_tb
+
+$(ACCESS_BINARY): $(ACCESS_SOURCES)
+	@mkdir -p $(ACCESS_DIR)
+	verilator --binary --timing --x-initial unique -Wno-fatal -Wno-lint -Wno-style --build-jobs 4 --threads 1 \
+	  --top-module access_count_tb -Mdir $(ACCESS_DIR)/obj -o ../Vaccess_count_tb $(ACCESS_SOURCES) > $(ACCESS_DIR)/build.log 2>&1 \
+	  || { tail -30 $(ACCESS_DIR)/build.log; exit 1; }
+
+access_count: $(ACCESS_BINARY)
+	@start=$$(date +%s.%N); \
+	$(ACCESS_BINARY) > $(ACCESS_DIR)/access_count.log 2>&1; \
+	seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+	if [ "$$(grep -v '^- ' $(ACCESS_DIR)/access_count.log | tail -n 1)" = "BENCH PASS" ]; then \
+	  printf 'bench %-28s pass  %5.1f s\n' access_count "$$seconds"; \
+	else \
+	  printf 'bench %-28s FAIL  %5.1f s\n' access_count "$$seconds"; grep -m 8 -E 'MISMATCH|Error|error' $(ACCESS_DIR)/access_count.log; exit 1; \
+	fi
