@@ -29,10 +29,11 @@ early: $(LAYOUT_DIR)/5_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/5_place.def
 
 # The landing checks, in three groups side by side: the sign-off command's
-# lock, design, testbench, coverage and mutant checks; the reference model and
-# the four-state check; and the flow at full size through routing and the GDS,
-# with the own checks, equivalence of the last netlist and constraints and taps
-# on the placed design. The picture and the timing views are left to make.
+# lock, design, testbench, coverage and mutant checks; the reference model, the
+# four-state check and the SRAM access counts; and the flow at full size through
+# routing and the GDS, with the own checks, equivalence of the last netlist and
+# constraints and taps on the placed design. The picture and the timing views
+# are left to make.
 ci:
 	$(MAKE) -j3 --output-sync=target ci-signoff ci-model ci-flow
 
@@ -40,7 +41,7 @@ ci-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
 
 ci-model:
-	$(MAKE) model xcheck
+	$(MAKE) model xcheck access_count
 
 ci-flow:
 	$(MAKE) checks check_layers check_abstract check_layer_restriction
@@ -50,5 +51,5 @@ ci-flow:
 
 # Full rebuild, the own checks and sign-off
 signoff: all
-	$(MAKE) check_final check_scan_enable check_power_feed xcheck model
+	$(MAKE) check_final check_scan_enable check_power_feed xcheck model bench
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
