@@ -676,6 +676,7 @@ module access_count_tb;
   // Run control
   bit finished = 1'b0;
 
+  // Accesses outside a chunk are listed in full, past the limit on mismatch lines
   function automatic void finish_run();
     int outside = 0;
     if (finished)
@@ -685,9 +686,10 @@ module access_count_tb;
       for (int why = 0; why < 3; why++)
         if (outside_accesses[k][why] > 0) begin
           outside += outside_accesses[k][why];
-          fail($sformatf("macro %0d (buffer %s bank %0d): %0d accesses %s, the first at %0.3f ns",
-                         k, buffer_name(k / BANKS), k % BANKS, outside_accesses[k][why],
-                         why_name(why), outside_first[k][why]));
+          errors++;
+          $display("%t MISMATCH macro %0d (buffer %s bank %0d): %0d accesses %s, the first at %0.3f ns",
+                   $realtime, k, buffer_name(k / BANKS), k % BANKS, outside_accesses[k][why],
+                   why_name(why), outside_first[k][why]);
         end
     foreach (chunks[i])
       if (!chunks[i].dropped && chunks[i].records > 0 && !chunks[i].compared)
