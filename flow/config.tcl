@@ -103,3 +103,38 @@ set scan_stripe 5.4
 set place_density 0.68
 set utilization_target 0.62
 set utilization_tolerance 0.005
+
+# Spare cells
+# A group stands at every anchor of the grid whose box is clear of the notch
+# and of the macros with their halos, 72 groups over the two bands of logic.
+# The columns sit half a pitch off the die's west edge and the rows on the
+# 24 um lines, so the trace input by the west pins, the row stage just above
+# tier C and the notch corner each have a group within 17 um. No column falls
+# in a channel between macros, whose port registers (under 2% of the cells)
+# reach the groups at the band's edge. At this pitch the three nearest groups
+# of 95% of the cells lie within 30 um, and a change of ten gates and a flop
+# finds its cells there. Every group holds one of each gate below, its ties
+# and a scan flop, about 1% of the block's instances in all. The AOI and OAI
+# are the 2-2 forms, which also serve as 2-1 with one input left on its tie.
+# Each input is tied to the value that leaves it neutral once a change uses
+# the gate's other inputs, high for the AND forms and low for the rest.
+# Every cell of a group must lie in the box around its anchor. Legalization
+# took none further than 3.4 um across and 2.0 um up or down (run spares_01).
+set spare_pitch {21.625 24.0}
+set spare_origin {10.8125 0.0}
+set spare_box {8.64 6.48}
+set spare_cells {
+  nand2 NAND2x1_ASAP7_75t_L high
+  and2  AND2x2_ASAP7_75t_L  high
+  and4  AND4x1_ASAP7_75t_L  high
+  aoi22 AOI22x1_ASAP7_75t_L high
+  nor2  NOR2x1_ASAP7_75t_L  low
+  or2   OR2x2_ASAP7_75t_L   low
+  or4   OR4x1_ASAP7_75t_L   low
+  oai22 OAI22x1_ASAP7_75t_L low
+  xor2  XOR2x1_ASAP7_75t_L  low
+  inv   INVx1_ASAP7_75t_L   low
+  buf   BUFx2_ASAP7_75t_L   low
+  flop  SDFHx1_ASAP7_75t_L  low
+}
+set spare_ties {tiehi TIEHIx1_ASAP7_75t_L high tielo TIELOx1_ASAP7_75t_L low}

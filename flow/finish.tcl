@@ -68,8 +68,14 @@ drt::check_drc -output_file $report_dir/9_final_drc.rpt
 note $summary "design rule markers [marker_count $report_dir/9_final_drc.rpt]"
 
 set counts [dict create cells 0 fill 0 taps 0 macros 0]
+set spare_instances 0
+set spare_groups [dict create]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[regexp {^(spare_[^_]+)_} [$inst getName] -> group]} {
+    incr spare_instances
+    dict set spare_groups $group 1
+  }
   if {[$master isBlock]} {
     dict incr counts macros
   } elseif {[string match FILLER* [$master getName]]} {
@@ -83,6 +89,8 @@ foreach inst [$block getInsts] {
 dict for {kind count} $counts {
   note $summary [format "%-8s %8d" $kind $count]
 }
+# The spares are among the cells above.
+note $summary "spares $spare_instances instances in [dict size $spare_groups] groups"
 close $summary
 
 # Abstract

@@ -10,6 +10,11 @@ source [file join [file dirname [info script]] setup.tcl]
 global_placement -incremental -timing_driven -routability_driven -density $place_density \
   -keep_resize_below_overflow 0
 
+# Spare cells
+# The groups are made here, on placed logic and before any repair, so that
+# no repair sees them as free room and the legalizer makes room for them.
+source [file join [file dirname [info script]] spares.tcl]
+
 # Input buffers
 # Every input gets a buffer of its own next to its pin, which also takes the
 # wire to its loads off the outside driver. Outputs come straight from their
@@ -119,6 +124,15 @@ repair_timing -setup -setup_margin $setup_margin -sequence {size swap vt_swap re
 # Detailed placement
 detailed_placement
 improve_placement
+
+# Spares keep their legal sites from here on. FIRM holds them through the
+# detailed placements of the clock tree and ECO stages, which move PLACED
+# cells only.
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    $inst setPlacementStatus FIRM
+  }
+}
 check_placement
 global_connect
 

@@ -35,6 +35,8 @@ foreach clock {core_clk fabric_clk} {
 
 # Cells
 set counts [dict create cells 0 flops 0 scan_flops 0 clock_gates 0 buffers 0 taps 0 macros 0 slvt 0]
+set spare_instances 0
+set spare_groups [dict create]
 set cell_area 0
 set macro_area 0
 foreach inst [$block getInsts] {
@@ -52,6 +54,11 @@ foreach inst [$block getInsts] {
     continue
   }
   dict incr counts cells
+  if {[regexp {^(spare_[^_]+)_} [$inst getName] -> group]} {
+    incr spare_instances
+    dict set spare_groups $group 1
+    continue
+  }
   if {[string match SDFH* $name]} {
     dict incr counts scan_flops
   }
@@ -71,6 +78,7 @@ foreach inst [$block getInsts] {
 dict for {kind count} $counts {
   note $summary [format "%-12s %8d" $kind $count]
 }
+note $summary [format "spares %d instances in %d groups" $spare_instances [dict size $spare_groups]]
 note $summary [format "slvt share   %7.1f%%" [expr {100.0 * [dict get $counts slvt] / [dict get $counts cells]}]]
 
 # Utilization of the L
