@@ -22,7 +22,7 @@ $(LAYOUT_DIR)/3_pdn.odb: $(LAYOUT_DIR)/2_floorplan.odb flow/pdn.tcl
 $(LAYOUT_DIR)/4_scan.odb: $(LAYOUT_DIR)/3_pdn.odb flow/scan.tcl
 	$(call layout_stage,flow/scan.tcl,4_scan)
 
-$(LAYOUT_DIR)/5_place.odb: $(LAYOUT_DIR)/4_scan.odb flow/place.tcl flow/report_placed.tcl
+$(LAYOUT_DIR)/5_place.odb: $(LAYOUT_DIR)/4_scan.odb flow/place.tcl flow/spares.tcl flow/report_placed.tcl
 	$(call layout_stage,flow/place.tcl,5_place)
 	cat $(LAYOUT_DIR)/reports/5_place_summary.txt
 
