@@ -278,10 +278,16 @@ proc next_scan_flop {net} {
   return $found
 }
 
+# Spare flops stay out of the chains, with their SE on the tie-low of their group.
 set flop_total 0
+set spare_flops 0
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]]} {
-    incr flop_total
+    if {[string match spare_* [$inst getName]]} {
+      incr spare_flops
+    } else {
+      incr flop_total
+    }
   }
 }
 set chain_errors {}
@@ -339,13 +345,14 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   incr stitched $length
 }
 result chains [expr {[llength $chain_errors] == 0 && $stitched == $flop_total}] \
-  "$scan_chains chains, lengths [join $lengths { }], $stitched of $flop_total scan flops [lrange $chain_errors 0 2]"
+  "$scan_chains chains, lengths [join $lengths { }], $stitched of $flop_total scan flops,\
+  $spare_flops spare flops left out [lrange $chain_errors 0 2]"
 
 set enable_errors 0
 set enable_pins 0
 foreach inst [$block getInsts] {
   set se [$inst findITerm SE]
-  if {$se eq "NULL" || ![regexp {^(SDFH|ICG)} [[$inst getMaster] getName]]} {
+  if {$se eq "NULL" || ![regexp {^(SDFH|ICG)} [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
     continue
   }
   incr enable_pins

@@ -79,9 +79,15 @@ proc pin_key {name} {
 set block [ord::get_db_block]
 set enable_pins {}
 set expected [dict create]
+set spare_flops 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {![regexp {^(SDF|ICG)} $master -> kind]} {
+    continue
+  }
+  # Spare flops hold SE on the tie-low of their group.
+  if {[string match spare_* [$inst getName]]} {
+    incr spare_flops
     continue
   }
   set iterm [$inst findITerm SE]
@@ -94,8 +100,8 @@ foreach inst [$block getInsts] {
   dict set expected [pin_key [get_full_name $pin]] $kind
 }
 set gates [llength [lsearch -all [dict values $expected] ICG]]
-note [format "SE pins %d, of them %d scan flops and %d clock gates" [dict size $expected] \
-  [expr {[dict size $expected] - $gates}] $gates]
+note [format "SE pins %d, of them %d scan flops and %d clock gates, %d spare flops left out" \
+  [dict size $expected] [expr {[dict size $expected] - $gates}] $gates $spare_flops]
 if {[dict size $expected] == 0} {
   fail "no SE pins in the netlist"
 }
