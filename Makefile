@@ -44,11 +44,11 @@ ci-model:
 
 ci-flow:
 	$(MAKE) checks check_layers check_abstract check_layer_restriction
-	$(MAKE) check_final check_scan_enable check_power_feed
+	$(MAKE) check_final check_scan_enable check_power_feed check_spares
 	$(MAKE) layout-equiv LAYOUT_EQUIV_NETLIST=$(HANDOFF_DIR)/$(DESIGN).v
 	$(MAKE) early
 
 # Full rebuild, the own checks and sign-off
 signoff: all
-	$(MAKE) check_final check_scan_enable check_power_feed xcheck model
+	$(MAKE) check_final check_scan_enable check_power_feed check_spares xcheck model
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)

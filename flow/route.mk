@@ -106,6 +106,16 @@ $(FEED_DIR)/run_%.log: $(FEED_DIR)/feed_%.toml $(FINAL_DEF) $(SIGNOFF_CONFIG)
 	test -f $(FEED_DIR)/run_$*/report.json || { tail -5 $@.part; exit 1; }
 	mv $@.part $@
 
+# Spare cells of the finished layout against placement and the changes that use them
+SPARES_USED := flow/spares_used.txt
+SPARE_LEF   := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef
+
+.PHONY: check_spares
+check_spares: $(FINAL_DEF) $(LAYOUT_DIR)/5_place.def $(SPARES_USED) flow/check_spares.py flow/config.tcl
+	mkdir -p $(LAYOUT_DIR)/reports
+	python3 flow/check_spares.py flow/config.tcl $(LAYOUT_DIR)/5_place.def $(FINAL_DEF) $(SPARES_USED) \
+	  --lef $(SPARE_LEF) --report $(LAYOUT_DIR)/reports/spares.txt
+
 # Cells by class, and what drives and reads each inverter, at synthesis, placement and the end
 CELL_CLASS_DIR := $(BUILD_DIR)/cell_classes
 CELL_CLASS_RUN := python3 flow/cell_classes.py --inverters --lib-dir $(PLATFORM_DIR)/lib/NLDM
