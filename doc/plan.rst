@@ -582,6 +582,34 @@ The core clock enters on the west edge, and its tree root sits at the centre of 
 
 The tree builder balances gated branches against the ungated registers only coarsely, and it left the ungated core registers about 23 ps before the median gated branch, where the worst setup paths ended (run route_03). The flow tries to even out the built tree toward 20 ps and keeps the change only if it costs no setup slack; on route_05 it was undone, and setup repair aims 25 ps past zero instead. At route_05 the core tree is 331 ps deep at the slow corner with 25.5 ps of skew, and 207 ps with 20.6 ps at the fast corner. Hold repair at the tree and at global route may not take any end below 15 ps of setup slack, because a delay cell on a net that the worst setup path shares once cost 23 ps (R37). The ECO has no such guard, so that it can still mend every hold miss.
 
+Spare cells
+~~~~~~~~~~~
+
+Once the masks are ordered, a change is made by rewiring spare cells in metal, so release 1.3 places 72 groups of spare cells over the two bands of logic. A group is placed at each point of a grid with a pitch of 21.625 um (an eighth of a tier) across and 24 um up, starting half a pitch in from the west edge, wherever its 8.64 by 6.48 um box stays clear of the notch and of the macros with their 1 um halo. No grid column falls in a channel between macros, whose port registers (under 2% of the cells) reach the groups at the band's edge. Half of the cells have a group within 9 um and 95% within 14 um, and 95% have three groups within 30 um, which is where a change of about ten gates and a register looks for its cells. The trace input by the west pins, the row stage above tier C and the cells at the notch corner each have a group within 17 um.
+
+Every group holds the same general mix, 14 instances:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - cells
+     - inputs tied
+   * - ``NAND2x1``, ``AND2x2``, ``AND4x1``, ``AOI22x1``
+     - high
+   * - ``NOR2x1``, ``OR2x2``, ``OR4x1``, ``OAI22x1``, ``XOR2x1``, ``INVx1``, ``BUFx2``
+     - low
+   * - ``SDFHx1`` (D, SI and SE)
+     - low
+   * - ``TIEHIx1``, ``TIELOx1``
+     - drive the group's two tie nets
+
+The four-input NAND and NOR are barred with the weak cells, so the four-input gates are AND and OR. Each input sits on the value that leaves it neutral when a change uses only some inputs of the gate, and the 2-2 AOI and OAI also serve as 2-1 gates that way. Outputs are left open. The groups are made right after global placement, before any repair, with names of the form ``spare_x<column>y<row>_<cell>``. Gates, ties and tie nets are dont_touch. The flops are not, because the tree builder has to connect their clock pins, which start on the core clock. After legalization every spare is FIRM, so the detailed placements of the clock tree and ECO stages, which move only PLACED cells, leave them where they are.
+
+The spare flops stay out of the scan chains. The chains are stitched before placement, and their lengths and order are part of the hand-off to test, so they stay valid through any metal-only change. A spare flop that a change uses becomes a non-scan flop, and that change lists it. ``check_spares`` compares the final layout with placement and with ``flow/spares_used.txt``, where a change names every spare pin it connects, and fails on a spare that is missing, moved, outside its box or connected to anything but its ties and the clock.
+
+The spares are 1,008 instances, about 1.1% of the block. Run spares_01 placed 94,553 instances, of them 1,008 spares, so the block holds 93,545 instances without them (93,748 in release 1.2).
+
 Status
 ------
 
