@@ -142,13 +142,20 @@ A beat is accepted at a rising edge of ``core_clk`` where ``tvalid`` and ``tread
    * - ``32'h0000_FFFF``
      - 1
      - one record (record 0), last beat of the chunk
+   * - ``32'h0000_0000``
+     - 1
+     - null closing beat, last beat of the chunk
    * - any other value
      - 0 or 1
      - illegal beat
 
-An illegal beat (including ``32'h0000_FFFF`` without ``tlast`` and ``tkeep`` all zero) is accepted and its records are dropped. It sets error bit ``TKEEP``. If it carries ``tlast`` the chunk still ends there. A chunk that ends with no records produces no rows and is not counted.
+A null closing beat is for a source that learns only after its last records have gone out that the chunk has ended. It carries no record, ends the chunk and sets no error bit. For example, four records in two beats of ``32'hFFFF_FFFF`` without ``tlast`` followed by a null closing beat give a chunk of four rows and no error.
 
-A chunk holds at most 2,048 records. Because every beat but the last carries two records, the count reaches 2,048 exactly at the end of a beat. If that beat has no ``tlast`` the chunk ends there anyway, error bit ``LENGTH`` is set, and the next beat starts a new chunk.
+An illegal beat (including ``32'h0000_FFFF`` without ``tlast`` and ``tkeep`` all zero without ``tlast``) is accepted and its records are dropped. It sets error bit ``TKEEP``. If it carries ``tlast`` the chunk still ends there. A null closing beat does not make an earlier beat legal, so a source that may end a chunk late must send its records in pairs until the chunk ends. A chunk that ends with no records, such as a null closing beat on its own, produces no rows and is not counted.
+
+A chunk holds at most 2,048 records. Because every beat but the last carries two records, the count reaches 2,048 exactly at the end of a beat. If that beat has no ``tlast`` the chunk ends there anyway, error bit ``LENGTH`` is set, and the next beat starts a new chunk. A null closing beat straight after it is therefore a chunk of its own with no records, which produces no rows and sets no further error bit.
+
+These rules are those of release 1.4, which added the null closing beat as a metal-only change. In release 1.3 a beat with ``tkeep`` all zero was illegal with ``tlast`` too. It set ``TKEEP`` and still ended the chunk.
 
 ``tready`` is driven from a register. It is low while the core is in reset, after a core reset until a configuration has landed, and while the block has no room. It may fall in any cycle. The source may hold ``tvalid`` low for any number of cycles.
 
@@ -312,3 +319,7 @@ Conflicts and order
      - the chunk completes under the old configuration; traffic continues
    * - core reset while a configuration or snapshot handshake is open
      - the handshake completes after the reset and the configuration is sent again
+   * - null closing beat offered while three chunks are held
+     - it waits for ``tready`` like any beat and ends its chunk when accepted
+   * - core reset with a null closing beat in the input register
+     - the beat is dropped with its chunk, and no error bit is set
