@@ -16,6 +16,8 @@ include tb/bench.mk
 include tools/sim.mk
 include tb/scan.mk
 include tools/equiv.mk
+include eco/eco.mk
+include tools/eco_synth.mk
 
 .PHONY: all ci ci-signoff ci-model ci-flow signoff early checks
 
@@ -29,10 +31,11 @@ early: $(LAYOUT_DIR)/5_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/5_place.def
 
 # The landing checks, in three groups side by side: the sign-off command's
-# lock, design, testbench, coverage and mutant checks; the reference model and
-# the four-state check; and the flow at full size through routing and the GDS,
-# with the own checks, equivalence of the last netlist and constraints and taps
-# on the placed design. The picture and the timing views are left to make.
+# lock, design, testbench, coverage and mutant checks; the reference model, the
+# four-state check and the function checks of the release 1.4 copy; and the
+# flow at full size through routing and the GDS, with the own checks,
+# equivalence of the last netlist and constraints and taps on the placed
+# design. The picture and the timing views are left to make.
 ci:
 	$(MAKE) -j3 --output-sync=target ci-signoff ci-model ci-flow
 
@@ -41,6 +44,7 @@ ci-signoff:
 
 ci-model:
 	$(MAKE) model xcheck
+	$(MAKE) eco-function
 
 ci-flow:
 	$(MAKE) checks check_layers check_abstract check_layer_restriction
@@ -51,4 +55,5 @@ ci-flow:
 # Full rebuild, the own checks and sign-off
 signoff: all
 	$(MAKE) check_final check_scan_enable check_power_feed xcheck model
+	$(MAKE) eco-function eco-synth
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
