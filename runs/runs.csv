@@ -15,3 +15,4 @@ route_06,final (GDS),16,99370,,29858,391,9.0,,31.0,0,5.1,0,0,route_06.rst,360.4,
 signoff_05,sign-off (route_06) release 1.1,16,99370,,29858,391,9.0,18025,38.7,0,3.6,,0,signoff_05.rst,363.7,229.2,24.7,,1261,248,58
 route_07,final (GDS),16,93748,,28241,384,12.0,,31.0,0,5.1,0,0,route_07.rst,359.8,220.0,29.5,21.2,1002,281,49
 signoff_06,sign-off (route_07) release 1.2,16,93748,,28241,384,12.0,17165,40.9,0,3.9,,0,signoff_06.rst,359.9,220.9,27.1,,1002,281,49
+eco_01,synthesis (release 1.4 copy),16,83778,83517,28241,384,3.4,46780,0,0,,,,eco_01.rst,,,,,,,
