@@ -37,7 +37,7 @@ The trace input already does the rest of the new rule. The head of its input que
    assign accepted_null = accepted_beat[E_KEEP +: 32] == 32'd0 && accepted_last;
    err_tkeep <= accepted && !accepted_two && !accepted_one && !accepted_null;
 
-The zero test must cover all 32 bits of ``tkeep``. A test of the lower half alone, gated by ``tlast``, would also clear ``TKEEP`` for beats such as ``FFFF_0000`` with ``tlast``, which stay illegal. In gates the upper half needs no new logic, because the decode of ``0000_FFFF`` already tests it for zero. The ECO then adds the zero test of the lower half, one AND with that upper-half term and ``tlast``, and one more input to the error term. No register is added.
+The zero test must cover all 32 bits of ``tkeep``. A test of the lower half alone, gated by ``tlast``, would also clear ``TKEEP`` for beats such as ``FFFF_0000`` with ``tlast``, which stay illegal, and the ``errors`` and ``cases`` runs fail on it (run eco_01). The decode of ``0000_FFFF`` already tests the upper half for zero. Where release 1.3's netlist keeps that test as a net of its own, the ECO adds only the zero test of the lower half, one AND with the upper-half term and ``tlast``, and one more input to the error term. Otherwise it needs a second 16-input zero test for the upper half. No register is added.
 
 Make targets
 ------------
