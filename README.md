@@ -140,6 +140,7 @@ Release 1.0 is the block as sign-off run 4 judged it: the RTL of commit
 - `doc/integration.rst`: what the chip team needs to place the block
 - `doc/handoff.rst`: the hand-off views and their checks
 - `doc/design_review.rst`: the review table
+- `eco/README.rst`: the function change of release 1.4 (the null closing beat), kept as a patch that make applies to a copy
 - `runs/`: the run table (`runs/runs.csv`), the sign-off figures (`runs/signoff.csv`) and a record of each run that decided something
 - `tools/README.rst`: the synthesis, layout, simulation and equivalence tools, their versions and which one runs each step
 
@@ -154,8 +155,9 @@ committed.
 |---|---|
 | `make ci` | the test command, run by CI (`.ci/run`) |
 | `make` | synthesis, floorplan, grid, scan, placement, clock tree, routing, ECO, GDS, hand-off views, the picture, the SRAM timing bound and the own checks |
-| `make signoff` | the above, then `check_final`, `check_scan_enable`, `check_power_feed`, `xcheck`, `model` and `signoff run signoff/cavern_mts.toml` (`SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`) |
+| `make signoff` | the above, then `check_final`, `check_scan_enable`, `check_power_feed`, `xcheck`, `model`, `eco-function`, `eco-synth` and `signoff run signoff/cavern_mts.toml` (`SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`) |
 | `make bench`, `make model`, `make xcheck` | the testbench runs, the reference model on `tests/cases`, the four-state reset check |
+| `make eco-function`, `make eco-synth` | the patch of release 1.4 applied to a copy in `build/eco/src`, then the model, the four-state check and the bench on the copy; synthesis of the copy to `build/eco/synth.v` |
 | `make scan_sim`, `make check_final`, `make layout-equiv` | scan shift through every chain, the landing check of the routed layout, equivalence of a layout netlist with the RTL |
 | `make handoff`, `make handoff_checks` | GDS, LEF, Liberty at slow, typical and fast, netlist, SPEF per corner, SDC per mode and the layer restriction script under `build/cavern_mts/handoff`, and the checks of the abstract, the timing views and the layer restriction |
 | `make clock_classes`, `make clock_report` | hold repair and near setup misses by path class, and core_clk insertion, skew and hold buffers per stage of the routed block |
@@ -164,8 +166,8 @@ committed.
 | `make unit-counts`, `make cell_classes`, `make readme_picture` | the cell count by unit for the plan, cells by class at synthesis, placement and the end, and the picture above |
 
 `make ci` runs three groups side by side: the sign-off command's lock, design,
-bench, coverage and mutant checks; the reference model and the four-state
-check; and the flow at full size through routing and GDS with the own checks,
+bench, coverage and mutant checks; the reference model, the four-state
+check and `eco-function`; and the flow at full size through routing and GDS with the own checks,
 `check_final` (legal placement, connected supplies, routed nets, SLVT share,
 and no router marker or negative slack that `signoff/pending` does not list),
 `check_scan_enable`, `check_power_feed`, the abstract and layer restriction
