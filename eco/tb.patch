@@ -35,7 +35,7 @@ diff -ru a/tb/README.rst b/tb/README.rst
     * - ``cases``
       - the files in ``tests/cases``, checked against their expected rows
     * - ``reset_random``, seeds 11, 12 and 13
-@@ -53,6 +53,34 @@
+@@ -53,6 +53,36 @@
  
  The registers run first holds 200 rows at a stalled sink for three windows. It then runs 120 rounds in which a chunk of one record follows a chunk of 64. The lone row reaches the continuity stages after the output has drained, and the sink holds it once it is offered. Before commit ``0e4ca08`` these stages did not count toward ``CORE_BUSY``, so a snapshot taken while the row sat there read 0 although the block held a row. Only about one round in twenty takes a snapshot in those two cycles, and each round starts after a random number of core cycles. On the RTL before that commit the registers run fails at seed 1 (four such snapshots), and it failed at each of seeds 1 to 12 with 2 to 8 of them. The check stays at the register map, because the sign-off command does not let a bench reach inside the design.
  
@@ -62,6 +62,8 @@ diff -ru a/tb/README.rst b/tb/README.rst
 +     - offered in the first core cycle after both resets end
 +   * - ``cases``
 +     - ``null``, ``null_odd`` and ``null_upper`` in ``tests/cases``, which the model checks too
++
++These cases add about 3 s of simulation to the runs and a minute to the build.
 +
 +Every beat before the last of a chunk carries two records, so a chunk that a null beat closes always holds an even number of records. We take the odd case as a source whose odd last record went out in a one-record beat without ``tlast``. That beat stays illegal, sets ``TKEEP`` and loses its record, and only the null beat behind it is new.
 +
@@ -145,7 +147,7 @@ diff -ru a/tb/cavern_mts_tb.sv b/tb/cavern_mts_tb.sv
      check_settled();
    endtask
  
-@@ -1654,10 +1682,116 @@
+@@ -1654,10 +1682,114 @@
      reg_write(ADDR_IRQ_ENABLE, 32'h1E);
      expect_irq_step(1'b1, 1'b0);
      reg_write(ADDR_ERROR, 32'h1F);
@@ -187,9 +189,7 @@ diff -ru a/tb/cavern_mts_tb.sv b/tb/cavern_mts_tb.sv
 +    // After an odd number of records. The one-record beat without tlast stays
 +    // illegal and its record is dropped. ERROR is cleared once that beat has
 +    // been reported, so a TKEEP from the null beat behind it shows again.
-+    foreach (counts[i]) begin
-+      if (i >= 3)
-+        break;
++    for (int i = 0; i < 3; i++) begin
 +      send_random_open(counts[i]);
 +      push_beat({rand64(), rand64(), random_record(0, 0, 0, 30'd0)}, TKEEP_HALF, 1'b0);
 +      while (source_q.size() > 0 || s_axis_trace_tvalid)
@@ -262,7 +262,7 @@ diff -ru a/tb/cavern_mts_tb.sv b/tb/cavern_mts_tb.sv
    // An event and a clear of the same bit in one cycle. One row raises
    // TS_ORDER and READ_MISMATCH in the same snapshot, irq on READ_MISMATCH
    // alone shows the edge where the snapshot landed, and a clear of TS_ORDER
-@@ -1866,6 +2000,9 @@
+@@ -1866,6 +1998,9 @@
      wait_fabric(4);
      push_beat({4{rand64()}}, 32'h0000_0000, 1);
      wait_quiet();
@@ -272,7 +272,7 @@ diff -ru a/tb/cavern_mts_tb.sv b/tb/cavern_mts_tb.sv
      reg_expect(ADDR_ERROR, ERR_TKEEP);
      reg_write(ADDR_IRQ_ENABLE, 32'h08);
      expect_irq_step(1'b0, 1'b1);
-@@ -1939,6 +2076,9 @@
+@@ -1939,6 +2074,9 @@
      push_beat({4{rand64()}}, 32'h0000_0000, 1);
      send_random_chunk(30, 0, 0, 0);
      wait_quiet();
@@ -282,7 +282,7 @@ diff -ru a/tb/cavern_mts_tb.sv b/tb/cavern_mts_tb.sv
      reg_expect(ADDR_ERROR, ERR_TKEEP);
  
      for (int round = 0; round < 4; round++) begin
-@@ -1993,10 +2133,53 @@
+@@ -1993,10 +2131,53 @@
      reg_expect(ADDR_CHUNK_COUNT, 0);
      reg_expect(ADDR_ROW_COUNT, 0);
      expect_equal("irq keeps TKEEP through the core reset", irq, 1);
@@ -336,7 +336,7 @@ diff -ru a/tb/cavern_mts_tb.sv b/tb/cavern_mts_tb.sv
    // Run 6: fabric reset alone while a chunk is accepted, accesses in the tail
    task automatic test_reset_fabric();
      ahb_transfer list[$];
-@@ -2072,9 +2255,51 @@
+@@ -2072,9 +2253,51 @@
      wait_fabric(RESET_EDGES + 1);
      wait_config_settled();
      send_random_chunk(20, 0, 0, 0);
@@ -388,7 +388,7 @@ diff -ru a/tb/cavern_mts_tb.sv b/tb/cavern_mts_tb.sv
    // A small chunk shows the configuration; the counters must follow it
    task automatic check_after_reset(int iteration);
      bit [31:0] value;
-@@ -2175,6 +2400,20 @@
+@@ -2175,6 +2398,20 @@
      sink_ready_pct = 100;
      source_valid_pct = 100;
      send_random_chunk(CHUNK_LIMIT, 0, 0, 0);
@@ -409,7 +409,7 @@ diff -ru a/tb/cavern_mts_tb.sv b/tb/cavern_mts_tb.sv
      check_settled();
    endtask
  
-@@ -2204,9 +2443,9 @@
+@@ -2204,9 +2441,9 @@
      int rows_read = 0;
  
      // Expected rows
@@ -421,7 +421,7 @@ diff -ru a/tb/cavern_mts_tb.sv b/tb/cavern_mts_tb.sv
        return;
      end
      while ($fgets(line, fd)) begin
-@@ -2225,9 +2464,9 @@
+@@ -2225,9 +2462,9 @@
      $fclose(fd);
  
      // Trace items
@@ -433,7 +433,7 @@ diff -ru a/tb/cavern_mts_tb.sv b/tb/cavern_mts_tb.sv
        return;
      end
      while ($fgets(line, fd)) begin
-@@ -2244,6 +2483,10 @@
+@@ -2244,6 +2481,10 @@
          send_records(pending, 1'b0);
          pending.delete();
          push_beat({4{rand64()}}, a, b[0]);
@@ -444,7 +444,7 @@ diff -ru a/tb/cavern_mts_tb.sv b/tb/cavern_mts_tb.sv
        end else if (word == "config") begin
          void'($sscanf(line, "%s %d %d %d", word, a, b, c));
          set_config(config_word(a[0], int'(b), int'(c)));
-@@ -2263,7 +2506,7 @@
+@@ -2263,7 +2504,7 @@
    endtask
  
    task automatic test_cases();
@@ -453,7 +453,7 @@ diff -ru a/tb/cavern_mts_tb.sv b/tb/cavern_mts_tb.sv
      start_with_reset();
      sink_ready_pct = 70;
      source_valid_pct = 80;
-@@ -2403,6 +2646,7 @@
+@@ -2403,6 +2644,7 @@
    initial begin
      $timeformat(-9, 3, " ns", 12);
      void'($value$plusargs("test=%s", test_name));
