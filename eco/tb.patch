@@ -55,7 +55,7 @@ diff -ru a/tb/README.rst b/tb/README.rst
 +   * - ``random``
 +     - straight after a chunk that ``LENGTH`` ended at 2,048 records; offered while ``tready`` is low because three chunks are held, the run checking that it waits, followed by a second null beat on its own
 +   * - ``reset_core``
-+     - offered in the first cycle after a core reset ends and held until ``tready`` rises; 20 core resets whose pin falls from three beats before a null beat is accepted to 16 cycles after
++     - offered in the first cycle after a core reset ends and held until ``tready`` rises; 37 core resets whose pin falls from three beats before a null beat is accepted to 180 cycles after, past the snapshot that would carry an error of that beat
 +   * - ``reset_fabric``
 +     - offered in the first core cycle after a fabric reset ends; 8 fabric resets around a null beat in mid-traffic
 +   * - ``reset_both``
@@ -282,7 +282,7 @@ diff -ru a/tb/cavern_mts_tb.sv b/tb/cavern_mts_tb.sv
      reg_expect(ADDR_ERROR, ERR_TKEEP);
  
      for (int round = 0; round < 4; round++) begin
-@@ -1993,10 +2131,53 @@
+@@ -1993,10 +2131,54 @@
      reg_expect(ADDR_CHUNK_COUNT, 0);
      reg_expect(ADDR_ROW_COUNT, 0);
      expect_equal("irq keeps TKEEP through the core reset", irq, 1);
@@ -312,9 +312,11 @@ diff -ru a/tb/cavern_mts_tb.sv b/tb/cavern_mts_tb.sv
 +    reg_expect(ADDR_CHUNK_COUNT, 1);
 +    reg_expect(ADDR_ROW_COUNT, 6);
 +
-+    // The pin falls from three beats before the null beat to 16 cycles after it
++    // The pin falls from three beats before the null beat to 16 cycles after
++    // it, then every 10 cycles to 180, past the snapshot that would carry an
++    // error of the beat to ERROR
 +    source_valid_pct = 100;
-+    for (int offset = 0; offset < 20; offset++) begin
++    for (int offset = 0; offset <= 180; offset += (offset < 20) ? 1 : 10) begin
 +      int beats_start = beats_accepted;
 +      send_random_open(40);
 +      push_null();
@@ -324,8 +326,7 @@ diff -ru a/tb/cavern_mts_tb.sv b/tb/cavern_mts_tb.sv
 +      repeat (offset) @(posedge core_clk);
 +      core_reset_pulse(CORE_RESET_MINIMUM);
 +      wait_core_ready();
-+      send_random_open(2);
-+      push_null();
++      send_random_chunk(2, 0, 0, 0);
 +      wait_quiet();
 +      reg_expect(ADDR_ERROR, 0);
 +      reg_expect(ADDR_CHUNK_COUNT, 1);
@@ -336,7 +337,7 @@ diff -ru a/tb/cavern_mts_tb.sv b/tb/cavern_mts_tb.sv
    // Run 6: fabric reset alone while a chunk is accepted, accesses in the tail
    task automatic test_reset_fabric();
      ahb_transfer list[$];
-@@ -2072,9 +2253,51 @@
+@@ -2072,9 +2254,51 @@
      wait_fabric(RESET_EDGES + 1);
      wait_config_settled();
      send_random_chunk(20, 0, 0, 0);
@@ -388,7 +389,7 @@ diff -ru a/tb/cavern_mts_tb.sv b/tb/cavern_mts_tb.sv
    // A small chunk shows the configuration; the counters must follow it
    task automatic check_after_reset(int iteration);
      bit [31:0] value;
-@@ -2175,6 +2398,20 @@
+@@ -2175,6 +2399,20 @@
      sink_ready_pct = 100;
      source_valid_pct = 100;
      send_random_chunk(CHUNK_LIMIT, 0, 0, 0);
@@ -409,7 +410,7 @@ diff -ru a/tb/cavern_mts_tb.sv b/tb/cavern_mts_tb.sv
      check_settled();
    endtask
  
-@@ -2204,9 +2441,9 @@
+@@ -2204,9 +2442,9 @@
      int rows_read = 0;
  
      // Expected rows
@@ -421,7 +422,7 @@ diff -ru a/tb/cavern_mts_tb.sv b/tb/cavern_mts_tb.sv
        return;
      end
      while ($fgets(line, fd)) begin
-@@ -2225,9 +2462,9 @@
+@@ -2225,9 +2463,9 @@
      $fclose(fd);
  
      // Trace items
@@ -433,7 +434,7 @@ diff -ru a/tb/cavern_mts_tb.sv b/tb/cavern_mts_tb.sv
        return;
      end
      while ($fgets(line, fd)) begin
-@@ -2244,6 +2481,10 @@
+@@ -2244,6 +2482,10 @@
          send_records(pending, 1'b0);
          pending.delete();
          push_beat({4{rand64()}}, a, b[0]);
@@ -444,7 +445,7 @@ diff -ru a/tb/cavern_mts_tb.sv b/tb/cavern_mts_tb.sv
        end else if (word == "config") begin
          void'($sscanf(line, "%s %d %d %d", word, a, b, c));
          set_config(config_word(a[0], int'(b), int'(c)));
-@@ -2263,7 +2504,7 @@
+@@ -2263,7 +2505,7 @@
    endtask
  
    task automatic test_cases();
@@ -453,7 +454,7 @@ diff -ru a/tb/cavern_mts_tb.sv b/tb/cavern_mts_tb.sv
      start_with_reset();
      sink_ready_pct = 70;
      source_valid_pct = 80;
-@@ -2403,6 +2644,7 @@
+@@ -2403,6 +2645,7 @@
    initial begin
      $timeformat(-9, 3, " ns", 12);
      void'($value$plusargs("test=%s", test_name));
