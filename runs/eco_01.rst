@@ -22,12 +22,38 @@ On the RTL of release 1.3 the patched testbench fails in every run that holds a 
    random:  32423.370 ns MISMATCH ERROR reads 0x00000018, only 0x15 possible
    cases:    3987.370 ns MISMATCH ERROR reads 0x0c, expected 0x04 (uncertain 0x00)
 
+A run stops after 25 mismatches, so a scratch build of the same testbench printed every mismatch and cleared ``ERROR`` before each group of null beats and each reset round. On the RTL of release 1.3 it showed which of the new cases differ.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - on the RTL of release 1.3
+   * - alone; after 2 to 34 records; after an odd record, with ``ERROR`` cleared between
+     - each group reads ``TKEEP``
+   * - behind a chunk that ``LENGTH`` ended
+     - ``ERROR`` reads ``0x18`` for ``0x10``
+   * - against a low ``tready``, three chunks held
+     - reads ``TKEEP``
+   * - first cycle after a core, a fabric, and both resets
+     - each reads ``TKEEP``
+   * - core resets swept across a null beat
+     - fails at 7, 10 and 12 to 180 cycles; passes at 0 to 6, 8, 9 and 11, where the reset drops the beat or its unreported event
+   * - fabric resets swept across a null beat
+     - fails when the pin falls 0, 2, 6 or 8 core cycles after the third beat before the null beat; passes at 4 and at 10 to 14, where the snapshot with the event landed before the fabric reset cleared ``ERROR``
+   * - zero lower half with a nonzero upper half, and ``null_upper``
+     - passes, as it should, because release 1.3 already sets ``TKEEP`` there
+   * - ``null_odd``
+     - passes, because its one-record beat sets ``TKEEP`` in both releases; the odd-record group of the ``errors`` run, which clears ``ERROR`` before the null beat, is the check that differs
+   * - ``null``
+     - ``ERROR`` reads ``0x0c`` for ``0x04``
+
 The model of release 1.3 stops at the ``null`` item of the new case files. With the patch, ``make eco-model`` matches all eight case files, ``make eco-xcheck`` passes, and ``make eco-bench`` passes its 13 runs.
 
 Sign-off command on the copy
 ----------------------------
 
-``signoff run signoff/cavern_mts_eco.toml --only lock,design,bench,coverage,mutants`` gave SIGNOFF PARTIAL, the verdict of a run with ``--only``, with every check that ran passing.
+``signoff run signoff/cavern_mts_eco.toml --only lock,design,bench,coverage,mutants``, on the patch of commit ``f157f90``, gave SIGNOFF PARTIAL, the verdict of a run with ``--only``, with every check that ran passing.
 
 .. list-table::
    :header-rows: 1
