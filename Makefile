@@ -16,6 +16,8 @@ include tb/bench.mk
 include tools/sim.mk
 include tb/scan.mk
 include tools/equiv.mk
+include eco/eco.mk
+include tools/eco_synth.mk
 
 .PHONY: all ci ci-signoff ci-model ci-flow signoff early checks
 
@@ -30,10 +32,10 @@ early: $(LAYOUT_DIR)/5_place.def
 
 # The landing checks, in three groups side by side: the sign-off command's
 # lock, design, testbench, coverage and mutant checks; the reference model, the
-# four-state check and the SRAM access counts; and the flow at full size through
-# routing and the GDS, with the own checks, equivalence of the last netlist and
-# constraints and taps on the placed design. The picture and the timing views
-# are left to make.
+# four-state check, the SRAM access counts and the function checks of the
+# release 1.4 copy; and the flow at full size through routing and the GDS,
+# with the own checks, equivalence of the last netlist and constraints and taps
+# on the placed design. The picture and the timing views are left to make.
 ci:
 	$(MAKE) -j3 --output-sync=target ci-signoff ci-model ci-flow
 
@@ -42,6 +44,7 @@ ci-signoff:
 
 ci-model:
 	$(MAKE) model xcheck access_count
+	$(MAKE) eco-function
 
 ci-flow:
 	$(MAKE) checks check_layers check_abstract check_layer_restriction
@@ -52,4 +55,5 @@ ci-flow:
 # Full rebuild, the own checks and sign-off
 signoff: all
 	$(MAKE) check_final check_scan_enable check_power_feed check_spares xcheck model bench
+	$(MAKE) eco-function eco-synth
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
