@@ -5,8 +5,8 @@ diff -ru a/tb/README.rst b/tb/README.rst
  Testbench
  =========
  
--The testbench ``cavern_mts_tb`` is written from the interface document (Cavern-MTS interface). It keeps its own model of every chunk in SystemVerilog queues, checks each row and the register map as they happen, and ends each run with ``BENCH PASS`` or ``BENCH FAIL``. A run is chosen with ``+test=NAME`` and ``+seed=N``. ``make bench`` builds it under ``build/bench`` (``BENCH_DIR`` moves it) and runs the list in ``tb/bench.mk``, each run in its own process. ``design.json`` gives the sign-off command the same list. ``make model`` checks the Python model in ``model/`` against the expected rows in ``tests/cases``, and the ``cases`` run feeds the same case files to the design. ``xcheck_tb`` is the short four-state reset check, run by ``make xcheck`` (see ``tools/``).
-+The testbench ``cavern_mts_tb`` is written from the interface document (Cavern-MTS interface). It keeps its own model of every chunk in SystemVerilog queues, checks each row and the register map as they happen, and ends each run with ``BENCH PASS`` or ``BENCH FAIL``. A run is chosen with ``+test=NAME`` and ``+seed=N``, and ``+case_dir=DIR`` moves the case files of the ``cases`` run from ``tests/cases``. ``make bench`` builds it under ``build/bench`` (``BENCH_DIR`` moves it) and runs the list in ``tb/bench.mk``, each run in its own process. ``design.json`` gives the sign-off command the same list. ``make model`` checks the Python model in ``model/`` against the expected rows in ``tests/cases``, and the ``cases`` run feeds the same case files to the design. ``xcheck_tb`` is the short four-state reset check, run by ``make xcheck`` (see ``tools/``).
+-The testbench ``cavern_mts_tb`` is written from the interface document (Cavern-MTS interface). It keeps its own model of every chunk in SystemVerilog queues, checks each row and the register map as they happen, and ends each run with ``BENCH PASS`` or ``BENCH FAIL``. A run is chosen with ``+test=NAME`` and ``+seed=N``. ``make bench`` builds it under ``build/bench`` (``BENCH_DIR`` moves it) and runs the list in ``tb/bench.mk``, each run in its own process. ``design.json`` gives the sign-off command the same list. ``make model`` checks the Python model in ``model/`` against the expected rows in ``tests/cases``, and the ``cases`` run feeds the same case files to the design. ``xcheck_tb`` is the short four-state reset check, run by ``make xcheck`` (see ``tools/``). ``access_count_tb`` is a second top that counts the SRAM accesses (see SRAM access counts).
++The testbench ``cavern_mts_tb`` is written from the interface document (Cavern-MTS interface). It keeps its own model of every chunk in SystemVerilog queues, checks each row and the register map as they happen, and ends each run with ``BENCH PASS`` or ``BENCH FAIL``. A run is chosen with ``+test=NAME`` and ``+seed=N``, and ``+case_dir=DIR`` moves the case files of the ``cases`` run from ``tests/cases``. ``make bench`` builds it under ``build/bench`` (``BENCH_DIR`` moves it) and runs the list in ``tb/bench.mk``, each run in its own process. ``design.json`` gives the sign-off command the same list. ``make model`` checks the Python model in ``model/`` against the expected rows in ``tests/cases``, and the ``cases`` run feeds the same case files to the design. ``xcheck_tb`` is the short four-state reset check, run by ``make xcheck`` (see ``tools/``). ``access_count_tb`` is a second top that counts the SRAM accesses (see SRAM access counts).
  
  Where the document gives no bound, we wait 64 ``fabric_clk`` cycles for a ``CONFIG`` write to land, and we read snapshot and ``STATUS`` figures with 4 cycles of slack over the stated 32 and 8.
  
@@ -35,7 +35,7 @@ diff -ru a/tb/README.rst b/tb/README.rst
     * - ``cases``
       - the files in ``tests/cases``, checked against their expected rows
     * - ``reset_random``, seeds 11, 12 and 13
-@@ -53,6 +53,36 @@
+@@ -55,6 +55,36 @@
  
  The registers run first holds 200 rows at a stalled sink for three windows. It then runs 120 rounds in which a chunk of one record follows a chunk of 64. The lone row reaches the continuity stages after the output has drained, and the sink holds it once it is offered. Before commit ``0e4ca08`` these stages did not count toward ``CORE_BUSY``, so a snapshot taken while the row sat there read 0 although the block held a row. Only about one round in twenty takes a snapshot in those two cycles, and each round starts after a random number of core cycles. On the RTL before that commit the registers run fails at seed 1 (four such snapshots), and it failed at each of seeds 1 to 12 with 2 to 8 of them. The check stays at the register map, because the sign-off command does not let a bench reach inside the design.
  
