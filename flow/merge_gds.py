@@ -54,5 +54,9 @@ if empty:
 result = pya.Layout()
 result.dbu = layout.dbu
 result.create_cell(top).copy_tree(top_cell)
-result.write(out)
+# Without a write time in the library header, a rebuild of the same layout
+# gives the same file, which the metal-only change of release 1.4 checks.
+options = pya.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+result.write(out, options)
 print(f"merge_gds: wrote {out} with {result.cells()} cells")
