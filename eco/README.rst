@@ -3,7 +3,7 @@ Release 1.4: null closing beat
 
 Release 1.4 lets a trace source close a chunk with a null closing beat, a beat with ``tkeep`` all zero and ``tlast`` high, once it learns after its last records have gone out that the chunk has ended. Such a beat carries no record, ends the chunk and sets no error bit. With ``tlast`` low a zero ``tkeep`` stays illegal and sets ``TKEEP``. The rule is given in Cavern-MTS interface, section Trace input, which also says what release 1.3 did.
 
-The change is made on the final layout of release 1.3, in metal only and from its spare cells. The sources of release 1.3 stay as they are, so that make still rebuilds that layout. This folder holds the change to the function as a patch, which make applies to a copy in ``build/eco/src``, and the design description of that copy. The layout change and its frozen table belong to the ECO script and to ``signoff/cavern_mts_eco.toml``.
+The change is made on the final layout of release 1.3, in metal only and from its spare cells. The sources of release 1.3 stay as they are, so that make still rebuilds that layout. This folder holds the change to the function as a patch, which make applies to a copy in ``build/eco/src``, the design description of that copy, and the metal change with the scripts that make it. Its sign-off configuration, with the frozen table, is ``signoff/cavern_mts_eco.toml``.
 
 Contents
 --------
@@ -26,6 +26,12 @@ Contents
      - the design description of the copy, with the bench's plusargs and the case files of the copy
    * - ``eco.mk``
      - the make rules below
+   * - ``spares_used.txt``, ``rewired.txt``
+     - the metal change: each spare pin and each pin of the block's own cells that it connects, with its net
+   * - ``spares_plan.py``
+     - writes ``spares_used.txt`` from release 1.3's netlist, and fails if a net that the plan reads has another driver
+   * - ``change.tcl``, ``route_held.tcl``, ``splice_routes.py``, ``load.tcl``, ``finish.tcl``
+     - the ECO script on the rebuilt database: connections, routing of the changed nets with every other net held, the splice into the DEF, and the finished database with its netlist, parasitics and reports
 
 RTL change
 ----------
@@ -38,6 +44,24 @@ The trace input already does the rest of the new rule. The head of its input que
    err_tkeep <= accepted && !accepted_two && !accepted_one && !accepted_null;
 
 The zero test must cover all 32 bits of ``tkeep``. A test of the lower half alone, gated by ``tlast``, would also clear ``TKEEP`` for beats such as ``FFFF_0000`` with ``tlast``, which stay illegal, and the ``errors`` and ``cases`` runs fail on it (run eco_01). The decode of ``0000_FFFF`` already tests the upper half for zero. Where release 1.3's netlist keeps that test as a net of its own, the ECO adds only the zero test of the lower half, one AND with the upper-half term and ``tlast``, and one more input to the error term. Otherwise it needs a second 16-input zero test for the upper half. No register is added.
+
+Metal change
+------------
+
+The netlist of release 1.3 has no net for the zero test of ``tkeep``'s lower half. The lower bits reach the error term only through the ``0000_FFFF`` decode, which tests them per entry and for all ones, in groups of four inside ``OR4`` cells. The change therefore tests each entry's 16 lower bits for zero from their flops' ``QN`` outputs and selects the accepted entry, rather than testing the accepted beat. The upper half and ``tlast`` come from the decode's own terms (the ``OR`` trees of the upper half and the selected ``tlast`` low), so no second 16-input test is needed.
+
+.. code-block:: text
+
+   eco_zeroE_N         four QN of entry E all high        AND4, or NAND2 + AOI22 (as NAND2) + NOR2
+   eco_lower_zeroE     the four groups of entry E          AND4
+   eco_lower_nonzero   the accepted entry's lower half     AOI22 on accepted_ptr and its complement
+   eco_upper_or_open   tlast low or upper half not zero    OR4 of the decode's terms
+   eco_not_null        either of the two                   OR2
+   eco_tkeep_error     release 1.3's term and eco_not_null AND2, into err_tkeep's D
+
+It takes 24 spare gates from six groups: the four groups next to the entry flops (x0y7, x0y8, x0y9 and x1y8) make the eight four-bit tests, each group once with its ``AND4`` and once with its ``NAND2``, ``AOI22`` and ``NOR2``, and x1y9, next to ``err_tkeep``, and x1y7 make the rest. The pointer and its complement are taken from a spare inverter and buffer next to ``accepted_ptr``, and the decode's four terms from the ``OR4`` of the group next to their drivers. A first trial that tied the pointer's own inverter and the decode's ``OR5`` output straight to the group by ``err_tkeep`` cost an existing path from ``accepted_ptr`` to ``port_count`` 52 ps of setup (+2.5 ps left). Each group holds one ``AND4``, so a 32-input zero test needs four groups more than the ten-gate change that the spare grid was sized for. No cell is added, removed, resized or moved, and the spare flops stay free.
+
+Every net whose pins change (73 on release 1.3's layout, 32 of them the entries' ``QN``) is routed again, in a scratch session from the DEF in which every other net becomes a special net with its wires as special shapes, so that the router can only route around them. The new wiring of the changed nets is then spliced into the DEF of the change, and every other line of that DEF stays as release 1.3 has it.
 
 Make targets
 ------------
@@ -60,6 +84,12 @@ Make targets
      - synthesis of the copy's RTL to ``build/eco/synth.v`` (rules in ``tools/``)
    * - ``eco-function``
      - the model, the four-state check and the bench on the copy, run by ``make ci`` and ``make signoff``
+   * - ``eco-base``
+     - checks that the rebuilt final DEF and GDS of release 1.3 have the SHA-256 of its sign-off record (``runs/signoff_07.sha256``); nothing of the change is built otherwise
+   * - ``eco-layout``
+     - the ECO script on the rebuilt database, to ``build/eco/final.def`` and ``build/eco/final.gds`` (layout rules in ``tools/``)
+   * - ``eco-checks``
+     - the hand-off of the change (its own netlist, SPEF and timing views, release 1.3's abstract and constraints), ``spares_used.txt`` against the plan on release 1.3's netlist, the spare check with this list, and ``make handoff_checks`` on the change's hand-off, run by ``make ci`` and ``make signoff``
 
 ``eco-bench`` runs whatever ``bench`` means in the copy's make files, so a run added to ``make bench`` also runs on the copy. A bench rule kept in another make file is added to ``ECO_BENCH_MAKEFILES``, and a target that ``bench`` does not reach to ``ECO_BENCH_TARGETS``.
 
