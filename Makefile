@@ -6,6 +6,7 @@ SHELL := /bin/bash
 KEEP_DATES := $(shell python3 flow/keep_dates.py)
 
 SIGNOFF_CONFIG := signoff/cavern_mts.toml
+ECO_SIGNOFF_CONFIG := signoff/cavern_mts_eco.toml
 # For example --record, to write the run's figures to runs/signoff.csv
 SIGNOFF_FLAGS ?=
 
@@ -18,6 +19,7 @@ include tb/scan.mk
 include tools/equiv.mk
 include eco/eco.mk
 include tools/eco_synth.mk
+include tools/eco_layout.mk
 
 .PHONY: all ci ci-signoff ci-model ci-flow signoff early checks
 
@@ -51,9 +53,13 @@ ci-flow:
 	$(MAKE) check_final check_scan_enable check_power_feed check_spares
 	$(MAKE) layout-equiv LAYOUT_EQUIV_NETLIST=$(HANDOFF_DIR)/$(DESIGN).v
 	$(MAKE) early
+	$(MAKE) eco-checks
 
-# Full rebuild, the own checks and sign-off
+# Full rebuild, the own checks and sign-off of release 1.3's layout, then
+# release 1.4's metal change on it and the sign-off of the change
 signoff: all
 	$(MAKE) check_final check_scan_enable check_power_feed check_spares xcheck model bench
 	$(MAKE) eco-function eco-synth
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
+	$(MAKE) eco-checks
+	signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)

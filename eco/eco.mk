@@ -47,3 +47,58 @@ eco-function:
 	$(MAKE) eco-model
 	$(MAKE) eco-xcheck
 	$(MAKE) eco-bench
+
+# Release 1.4's metal-only change on release 1.3's finished block
+ECO_LAYOUT_DIR  := $(CURDIR)/$(ECO_DIR)/layout
+ECO_HANDOFF_DIR := $(CURDIR)/$(ECO_DIR)/handoff
+ECO_FINAL_DEF   := $(CURDIR)/$(ECO_DIR)/final.def
+ECO_FINAL_GDS   := $(CURDIR)/$(ECO_DIR)/final.gds
+ECO_BASE_RECORD := runs/signoff_07.sha256
+ECO_SPARES_USED := eco/spares_used.txt
+ECO_REWIRED     := eco/rewired.txt
+ECO_BASE_OK     := $(ECO_LAYOUT_DIR)/base.ok
+
+export ECO_LAYOUT_DIR ECO_SPARES_USED ECO_REWIRED
+
+.PHONY: eco-base eco-layout eco-handoff eco-checks
+
+# The change starts only from release 1.3's layout exactly as it was signed off
+eco-base: $(ECO_BASE_OK)
+
+$(ECO_BASE_OK): $(FINAL_DEF) $(FINAL_GDS) $(ECO_BASE_RECORD)
+	mkdir -p $(ECO_LAYOUT_DIR)
+	sha256sum -c $(ECO_BASE_RECORD) || { echo "eco: the rebuilt base is not release 1.3's signed-off layout"; exit 1; }
+	touch $@
+
+$(ECO_LAYOUT_DIR)/final.def: $(ECO_LAYOUT_DIR)/change.def $(ECO_LAYOUT_DIR)/routed.def eco/splice_routes.py
+	python3 eco/splice_routes.py $(ECO_LAYOUT_DIR)/change.def $(ECO_LAYOUT_DIR)/routed.def \
+	  $(ECO_LAYOUT_DIR)/nets.txt $@
+
+# The finished change is built like the base from here on, with make's own
+# rules on the change's folders.
+ECO_MAKE := $(MAKE) --no-print-directory LAYOUT_DIR=$(ECO_LAYOUT_DIR) HANDOFF_DIR=$(ECO_HANDOFF_DIR) \
+  FINAL_DEF=$(ECO_FINAL_DEF) FINAL_GDS=$(ECO_FINAL_GDS) MODEL_CHECK_DIR=$(CURDIR)/$(ECO_DIR)/model_check \
+  -o $(ECO_LAYOUT_DIR)/9_final.odb
+
+eco-layout: $(ECO_FINAL_DEF)
+	mkdir -p $(ECO_LAYOUT_DIR)/logs
+	$(ECO_MAKE) gds
+
+# The abstract and the mode constraints are release 1.3's, since the change
+# moves no pin and no constraint. The views and SPEF are the change's own.
+ECO_HANDOFF_FROM_BASE := $(DESIGN).lef $(DESIGN)_func.sdc $(DESIGN)_shift.sdc restrict_layers.tcl README.rst
+
+eco-handoff: eco-layout $(addprefix $(HANDOFF_DIR)/,$(ECO_HANDOFF_FROM_BASE))
+	mkdir -p $(ECO_HANDOFF_DIR)
+	cp $(addprefix $(HANDOFF_DIR)/,$(ECO_HANDOFF_FROM_BASE)) $(ECO_HANDOFF_DIR)/
+	cp $(ECO_FINAL_GDS) $(ECO_HANDOFF_DIR)/$(DESIGN).gds
+	$(ECO_MAKE) views
+
+# The spares against placement and the change's list, and the hand-off
+# checks on the change's views
+eco-checks: eco-handoff
+	python3 eco/spares_plan.py $(HANDOFF_DIR)/$(DESIGN).v $(ECO_DIR)/spares_used.txt
+	cmp -s $(ECO_DIR)/spares_used.txt $(ECO_SPARES_USED) \
+	  || { echo "eco: $(ECO_SPARES_USED) is not the plan on this netlist (eco/spares_plan.py)"; exit 1; }
+	$(MAKE) --no-print-directory check_spares FINAL_DEF=$(ECO_FINAL_DEF) SPARES_USED=$(ECO_SPARES_USED)
+	$(ECO_MAKE) handoff_checks

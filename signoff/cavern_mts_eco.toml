@@ -13,6 +13,48 @@ synth = "build/eco/synth.v"
 def = "build/eco/final.def"
 gds = "build/eco/final.gds"
 
+# Release 1.3's hold goal holds for the change too: the top level's flat
+# timing reads hold inside the block 4 to 6 ps worse than the block alone.
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.006
+
+# A metal-only change: no cell is added, removed, resized or moved, fill
+# included, and only the change's own nets are routed again (eco/nets of
+# the ECO build, 73 on release 1.3's layout).
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 73
+
+# The start is release 1.3's final layout, fill included, rebuilt by make
+# and compared with its sign-off record before the change is made.
+[frozen]
+start = "build/cavern_mts/final.def"
+keep = [
+  "base_layers",  # the masks below the metal are ordered, so every cell and fill cell stays where it is
+  "placement",    # no cell of release 1.3 is moved or removed
+  "pins",         # the top level has the block's pin shapes in its own layout
+  "pin_order",    # and its pin edges and order in its floorplan
+  "outline",      # die and core are the top level's slot
+  "clock_tree",   # the tree's cells, places and sinks are those that release 1.3's timing views and hold margins rest on
+]
+
 [platform]
 lef = ["build/platform/asap7_m7/lef/asap7_tech_1x_201209.lef",
        "build/platform/asap7_m7/lef/asap7sc7p5t_28_L_1x_220121a.lef",
