@@ -127,6 +127,8 @@ sign-off run 6.
      - pass, 7 of 7 and 8 of 8 items
      - 
 
+A run of the clocks and constrained groups was stopped unfinished after 30
+minutes, while other sign-off runs shared the machine, so it gave no verdict.
 The rest of sign-off (DRC, LVS, antenna, IR drop, power, size and the
 testbench groups among them) was not run on this layout.
 
