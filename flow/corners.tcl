@@ -71,7 +71,11 @@ proc repair_hold {margin {setup_guard 0}} {
 # The routed block is extracted in OpenROAD from its DEF, and the SPEF is read
 # for each corner on its own, as sign-off reads it. The router's own
 # extraction read the fast corner's hold 1.2 ps better than sign-off on
-# route_07 (run hold_01).
+# route_07 (run hold_01). The SDC is then read again, as sign-off reads it
+# after the parasitics: the port budgets count from the register nearest the
+# mean clock arrival, and with the arrivals of the placement estimate another
+# register was picked, which read an AHB input's hold 1.2 ps better than
+# sign-off run 7.
 proc read_extracted_parasitics {stem} {
   write_def $stem.def
   set ::env(EXTRACT_DEF) $stem.def
@@ -79,6 +83,9 @@ proc read_extracted_parasitics {stem} {
   exec openroad -no_splash -no_init -exit [file join $::root flow extract.tcl] > $stem.extract.log 2>@1
   foreach corner $::corners {
     read_spef -corner $corner $stem.spef
+  }
+  if {$::clock_tree_built} {
+    read_sdc $::sdc_file
   }
 }
 
