@@ -85,7 +85,7 @@ Make targets
    * - ``eco-function``
      - the model, the four-state check and the bench on the copy, run by ``make ci`` and ``make signoff``
    * - ``eco-base``
-     - checks that the rebuilt final DEF and GDS of release 1.3 have the SHA-256 of its sign-off record (``runs/signoff_07.sha256``); nothing of the change is built otherwise
+     - checks that the rebuilt final DEF and GDS of release 1.3 have the SHA-256 of its sign-off record (``runs/signoff_08.sha256``); nothing of the change is built otherwise
    * - ``eco-layout``
      - the ECO script on the rebuilt database, to ``build/eco/final.def`` and ``build/eco/final.gds`` (layout rules in ``tools/``)
    * - ``eco-checks``

@@ -53,7 +53,7 @@ ECO_LAYOUT_DIR  := $(CURDIR)/$(ECO_DIR)/layout
 ECO_HANDOFF_DIR := $(CURDIR)/$(ECO_DIR)/handoff
 ECO_FINAL_DEF   := $(CURDIR)/$(ECO_DIR)/final.def
 ECO_FINAL_GDS   := $(CURDIR)/$(ECO_DIR)/final.gds
-ECO_BASE_RECORD := runs/signoff_07.sha256
+ECO_BASE_RECORD := runs/signoff_08.sha256
 ECO_SPARES_USED := eco/spares_used.txt
 ECO_REWIRED     := eco/rewired.txt
 ECO_BASE_OK     := $(ECO_LAYOUT_DIR)/base.ok
