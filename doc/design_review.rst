@@ -1,7 +1,7 @@
 Cavern-MTS design review
 ========================
 
-The plan was reviewed before any design work by working concrete cases through it: area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the hazards of the design itself. Findings R1 to R16 come from that review. R17 to R20 were found on a second reading of the plan, and R20 records our own change to the merge. R21 to R26 were found in the layouts, sign-off runs and hand-off views that followed the RTL freeze, and R27 to R31 by the testbench written for them. R32 to R36 come from reading the hand-off of release 1.0 as a chip integration team would, R37 from the layout that followed, and R38 from the area recovery of release 1.2. Cavern-MTS plan carries every fix below.
+The plan was reviewed before any design work by working concrete cases through it: area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the hazards of the design itself. Findings R1 to R16 come from that review. R17 to R20 were found on a second reading of the plan, and R20 records our own change to the merge. R21 to R26 were found in the layouts, sign-off runs and hand-off views that followed the RTL freeze, and R27 to R31 by the testbench written for them. R32 to R36 come from reading the hand-off of release 1.0 as a chip integration team would, R37 from the layout that followed, and R38 from the area recovery of release 1.2. R39 to R43 come from reading release 1.2 the same way, for a top level that times its slices flat and changes them in metal. Cavern-MTS plan carries every fix below.
 
 Every row stays open until the test or run in its last column has passed.
 
@@ -204,6 +204,36 @@ Every row stays open until the test or run in its last column has passed.
      - medium
      - Nodes with one head register and a pop that ripples from the root, a writer that copies only the last pair of ranks, placement that keeps none of the placer's buffering and repairs setup by sizing, and one tie of each kind for each macro. The outline stays that of release 1.0, and ``check_floorplan`` lets the utilization fall. 93,748 instances remain, and the target stays open.
      - runs synth_02, place_02, rtl_01 and route_07; sign-off run 6
+   * - R39
+     - Release 1.2 kept +3.9 ps of hold at sign-off and +3.6 ps in the SRAM bound, while the top level's flat timing reads hold inside a block 4 to 6 ps worse than the block alone. The flow's last repair read hold 1.2 ps better than sign-off, because the router's own extraction differs from OpenROAD's, and port paths up to 7.6 ps off, because a session with both corners counts the port budgets from another register.
+     - high
+     - The stages after routing extract in OpenROAD, read the SPEF for each corner and the constraints after it, a hold stage repairs once more with the fast corner alone, and both aim at 7 ps. Sign-off run 7 failed the goal by 0.033 ps at an AHB input, because the flow still read the constraints before the parasitics. The SRAM clocks are asked for 115 ps of lead. Sign-off's configuration has a goal of at least 6 ps on hold, and ``make macro_bound`` fails under 6 ps (it failed on route_07's bound of 3.6 ps). Cavern-MTS integration gives the 6 ps as the top level's share.
+     - runs hold_01, route_08 and route_09; sign-off runs 7 and 8 (hold goal) and ``make macro_bound`` on route_09
+   * - R40
+     - Release 1.2 had no spare cells, so no change after the base masks could be made in metal.
+     - high
+     - 72 groups of 14 spares (NAND2, NOR2, AND2, OR2, AND4, OR4, AOI22, OAI22, XOR2, inverter, buffer, scan flop and a tie of each kind) on a 21.6 by 24 um grid over both bands of logic, made after global placement, tied, held dont-touch (the flops left free and out of the chains) and FIRM. ``check_spares`` fails on a spare that is missing, moved or connected where no committed change names it.
+     - runs spares_01 and route_09; ``make check_spares``; sign-off run 8
+   * - R41
+     - Mutants 22, 92 and 99 survived because no test counted macro accesses, although power rests on the access rate.
+     - medium
+     - The plan gives the reads and writes of each chunk in each buffer and pass. The ``access_count`` run counts them at the SRAM wrappers, outside the sign-off bench, and fails on any other count or on any access while a buffer holds no chunk. It catches each of the three mutants applied by hand.
+     - ``make access_count`` in ``make bench``, ``make signoff`` and CI
+   * - R42
+     - The timing views left out the wire between a port and its buffer, and the view check came within 0.14 ps of its 2 ps limit (``m_axis_row_tdata[1]``).
+     - medium
+     - The views time their port tables again on the routed port nets, and the check keeps its 2 ps. The largest difference on route_09 is 0.19 ps.
+     - ``make handoff_checks`` on route_09
+   * - R43
+     - Leakage was read at TT only, and the SLVT share had risen to 12.0%.
+     - low
+     - ``make leakage`` gives leakage by Vt class at SS, TT and FF. Moving SLVT cells back to LVT where 25 ps of setup stays cut SS leakage by 8.7% on route_09, short of a tenth, so it is not kept (``make leakage_trial``).
+     - runs leakage_01 and route_09
+   * - R44
+     - Release 1.4 makes a beat with ``tkeep`` all zero and ``tlast`` high a null closing beat, after the base masks of release 1.3 are ordered. The planned patch, a zero test of the lower half gated by ``tlast``, changes nothing on its own, because such a beat already fails both record tests, and release 1.3's netlist has no net for a zero lower half.
+     - high
+     - A metal-only change from 24 spare gates in six groups (``eco/README.rst``): a zero test of each entry's lower half from its flops' ``QN``, the accepted entry selected by a spare inverter and buffer next to ``accepted_ptr``, the upper half and ``tlast`` taken from the ``0000_FFFF`` decode's own terms, and one more term of ``err_tkeep``. The 73 changed nets are routed again with every other net held, and the build starts only from a base with the DEF and GDS hashes of sign-off run 8. On the rebuilt base the flow reads setup +55.0 ps and hold +7.1 ps before and after the change, and the patch's own paths keep +69.7 ps of setup and +20.5 ps of hold. A first trial that loaded ``accepted_ptr``'s inverter and the decode's ``OR5`` directly cost another path 52 ps of setup. The ECO stage checked frozen (0 cells added, removed, resized or moved, 73 nets routed again), equiv and rtl against the patched RTL, the spare check with the change's list, and the hand-off checks.
+     - runs eco_01 (function) and eco_02 (layout); ``make eco-checks``; sign-off of ``signoff/cavern_mts_eco.toml``
 
 Status
 ------

@@ -44,6 +44,11 @@ Files
      - 
      - makes the platform with the stack cut to M7 (see Layer restriction)
 
+Release 1.4
+-----------
+
+Release 1.4 changes the function in metal only, on release 1.3's layout (see Cavern-MTS interface, section Trace input, and ``eco/README.rst``). Its hand-off is written by ``make eco-handoff`` into ``build/eco/handoff``, with the same file names. These files are new: the GDS, the routed netlist, the three SPEF files and the three timing views. The change moves no cell and no pin, so the abstract, both SDC files and ``restrict_layers.tcl`` are release 1.3's, copied unchanged. The views change slightly even at ports that the change does not reach, because the new wires add coupling to the nets beside them (the first load point of one output table of the slow view moved from 1.43 to 1.56 fF). ``make eco-checks`` runs the spare check and the three checks below on this hand-off.
+
 Constraints
 -----------
 
@@ -77,7 +82,7 @@ The bounds on the reset pins are not in the views. ``core_rst_n`` and ``fabric_r
      - 2 ps
      - the view is timed on the port net at its table's load points and interpolates between them
 
-The check passes with 1,892 port checks at each corner. The next table gives the largest differences (view minus routed slack) on release 1.2's layout (route_07), before and after the port tables are timed again. They are to be refreshed from the sign-off build of release 1.3.
+The check passes with 1,892 port checks at each corner. The next table gives the largest differences (view minus routed slack) on release 1.3's layout (route_09, the layout of sign-off run 8), and on release 1.2's layout (route_07) with the views written before the port tables were timed again.
 
 .. list-table::
    :header-rows: 1
@@ -88,38 +93,38 @@ The check passes with 1,892 port checks at each corner. The next table gives the
      - hold
      - late output
      - early output
-   * - slow, before
+   * - slow, route_09
+     - -0.06 ps
+     - -0.01 ps
+     - -0.19 ps (``m_axis_row_tdata[0]``)
+     - +0.16 ps (``m_axis_row_tdata[0]``)
+   * - typical, route_09
+     - -0.05 ps
+     - -0.01 ps
+     - +0.10 ps (``m_axis_row_tdata[60]``)
+     - -0.12 ps (``m_axis_row_tdata[60]``)
+   * - fast, route_09
+     - -0.05 ps
+     - +0.01 ps
+     - +0.13 ps (``m_axis_row_tdata[60]``)
+     - -0.15 ps (``m_axis_row_tdata[60]``)
+   * - slow, route_07, old views
      - -0.02 ps
      - -0.01 ps
      - +1.86 ps (``m_axis_row_tdata[1]``)
      - -1.64 ps (``m_axis_row_tdata[1]``)
-   * - slow, after
-     - -0.02 ps
-     - -0.01 ps
-     - +0.10 ps (``scan_out[4]``)
-     - -0.09 ps (``scan_out[4]``)
-   * - typical, before
+   * - typical, route_07, old views
      - -0.02 ps
      - +0.01 ps
      - +0.62 ps (``m_axis_row_tdata[1]``)
      - -0.70 ps (``m_axis_row_tdata[1]``)
-   * - typical, after
-     - -0.02 ps
-     - +0.01 ps
-     - +0.08 ps (``scan_out[4]``)
-     - -0.07 ps (``scan_out[4]``)
-   * - fast, before
+   * - fast, route_07, old views
      - -0.02 ps
      - +0.01 ps
      - -0.49 ps (``scan_out[1]``)
      - -0.51 ps (``m_axis_row_tdata[152]``)
-   * - fast, after
-     - -0.02 ps
-     - +0.01 ps
-     - +0.06 ps (``scan_out[4]``)
-     - -0.09 ps (``m_axis_row_tdata[44]``)
 
-The check itself drives every input with a step and loads every output with 5 fF. The same comparison was run by hand with other inputs on the same layout, and gave these largest differences over the three corners.
+The check itself drives every input with a step and loads every output with 5 fF. The same comparison was run by hand with other inputs on route_07, with the old views and with views whose port tables were timed again, and gave these largest differences over the three corners. It was not repeated on route_09.
 
 .. list-table::
    :header-rows: 1
@@ -159,28 +164,28 @@ The SRAM macro has a typical view only, and the slow and fast corners use it wit
 - the minimum period of ``core_clk`` in ``cavern_mts_slow.lib`` and ``cavern_mts_fast.lib`` whenever the block's worst internal path runs through a macro
 - hold at the macro inputs at the fast corner, which rests on the macro's 50 ps of input hold
 
-``make macro_bound`` bounds the first and the last. It measures how much slower at SS and faster at FF than at TT the kit's cells next to the macros are, at the input slew and load that each of their arcs has in the routed block. These are the port registers and inverters that drive the macro inputs and the buffers on the read data. The largest SS ratio and the smallest FF ratio then scale the macro's clock to ``rd_out``, its output transition and its setup time. Its hold time is divided by the FF ratio, so that it grows at FF as well, because the typical view does not tell which way it moves and the kit's scan flops have more hold at FF than at TT. Every macro path of the routed block is then timed again with the scaled view in place of the typical one, and the macro takes the 5% derate of the cells, since its own extra 5% stood for the missing corner. The views and constraints of the hand-off do not change. The target fails on a negative slack.
+``make macro_bound`` bounds the first and the last. It measures how much slower at SS and faster at FF than at TT the kit's cells next to the macros are, at the input slew and load that each of their arcs has in the routed block. These are the port registers and inverters that drive the macro inputs and the buffers on the read data. The largest SS ratio and the smallest FF ratio then scale the macro's clock to ``rd_out``, its output transition and its setup time. Its hold time is divided by the FF ratio, so that it grows at FF as well, because the typical view does not tell which way it moves and the kit's scan flops have more hold at FF than at TT. Every macro path of the routed block is then timed again with the scaled view in place of the typical one, and the macro takes the 5% derate of the cells, since its own extra 5% stood for the missing corner. The views and constraints of the hand-off do not change. The target fails on a negative setup slack and on a hold slack under 6 ps, the top level's share (Cavern-MTS integration, section Timing views).
 
 .. list-table::
    :header-rows: 1
    :widths: 34 22 22 22
 
-   * - route_07
+   * - route_09
      - typical view
      - slow bound (SS)
      - fast bound (FF)
    * - delay ratio taken (measured range)
      - 
-     - 1.501 (1.290 to 1.501)
-     - 0.716 (0.716 to 0.799)
+     - 1.499 (1.289 to 1.499)
+     - 0.717 (0.717 to 0.817)
    * - clock to ``rd_out``
      - 218.0 ps
-     - 327.3 ps
-     - 156.1 ps
+     - 326.9 ps
+     - 156.4 ps
    * - setup, hold
      - 50.0 ps, 50.0 ps
-     - setup 75.1 ps
-     - hold 69.8 ps
+     - setup 75.0 ps
+     - hold 69.7 ps
    * - derate on the macro
      - 10%
      - 5%
@@ -190,59 +195,59 @@ The SRAM macro has a typical view only, and the slow and fast corners use it wit
    :header-rows: 1
    :widths: 20 20 20 20 20
 
-   * - macro pins (route_07)
+   * - macro pins (route_09)
      - SS setup, sign-off view
      - SS setup, bound
      - FF hold, sign-off view
      - FF hold, bound
    * - address
-     - +360.7 ps
-     - +335.6 ps
-     - +38.9 ps
-     - +19.1 ps
+     - +365.5 ps
+     - +340.5 ps
+     - +35.8 ps
+     - +16.1 ps
    * - enables
-     - +348.1 ps
-     - +323.0 ps
-     - +23.4 ps
-     - +3.6 ps
+     - +333.9 ps
+     - +308.9 ps
+     - +36.7 ps
+     - +17.0 ps
    * - write data
-     - +290.0 ps
-     - +264.9 ps
-     - +40.0 ps
-     - +20.2 ps
+     - +285.4 ps
+     - +260.4 ps
+     - +43.6 ps
+     - +23.9 ps
    * - read data
-     - +317.0 ps
-     - +210.2 ps
-     - +98.2 ps
+     - +337.9 ps
+     - +231.4 ps
+     - +97.9 ps
      - +49.9 ps
 
-Every macro path of route_07 meets the bound. The worst setup slack at SS is +210.2 ps, on the read data of ``g_sram[20]``, and the worst hold slack at FF is +3.6 ps, at ``ce_in`` of ``g_sram[15]``, whose clock leads its port registers by the least (46.7 ps at FF, against 53.2 ps at the least in route_06, which kept +13.2 ps). The minimum periods in the slow and fast views still use the typical view. The read delay of the view does not grow with its load, which a real macro's would, so the read bound holds only as far as the flat table does (run macro_bound_01).
+Every macro path of route_09 meets the bound, with at least 6 ps of hold. The worst setup slack at SS is +231.4 ps, on the read data of ``g_sram[19]``, and the worst hold slack at FF is +16.1 ps, at ``addr_in[3]`` of ``g_sram[15]``. Each SRAM clock is now asked to lead its port registers by 115 ps at the slow corner, and the least lead at FF is 59.8 ps. Route_07, asked for 100 ps, led by 46.7 ps at the least and kept +3.6 ps at ``ce_in`` of ``g_sram[15]``. The minimum periods in the slow and fast views still use the typical view. The read delay of the view does not grow with its load, which a real macro's would, so the read bound holds only as far as the flat table does (run macro_bound_01).
 
 No port arc of the views passes through a macro, because every port is registered next to its pin. The typical view and the GDS do not depend on the estimate, but the GDS has no layout inside the macros.
 
-Leakage is given at each corner by Vt class. ``make leakage`` reads the final database and its SPEF once for each corner, with only that corner's cells and the macro's view loaded, and writes ``build/cavern_mts/reports/leakage.txt``. The figures below are those of release 1.2's layout (route_07), read with that report in run leakage_01. Other covers the fill and tap cells, which have no power view.
+Leakage is given at each corner by Vt class. ``make leakage`` reads the final database and its SPEF once for each corner, with only that corner's cells and the macro's view loaded, and writes ``build/cavern_mts/reports/leakage.txt``. The figures below are those of release 1.3's layout (route_09), read with that report. Other covers the fill and tap cells, which have no power view.
 
 .. list-table::
    :header-rows: 1
    :widths: 20 16 16 16 16 16
 
-   * - class (route_07)
+   * - class (route_09)
      - cells
      - area
      - SS, 0.63 V, 100 C
      - TT, 0.70 V, 25 C
      - FF, 0.77 V, 0 C
    * - LVT
-     - 82,518
-     - 15,908 um²
-     - 1.210 mW
-     - 0.124 mW
-     - 0.067 mW
+     - 83,997
+     - 16,062 um²
+     - 1.226 mW
+     - 0.126 mW
+     - 0.068 mW
    * - SLVT
-     - 11,230
-     - 1,257 um²
-     - 0.732 mW
-     - 0.120 mW
+     - 11,014
+     - 1,228 um²
+     - 0.720 mW
+     - 0.118 mW
      - 0.076 mW
    * - macros
      - 24
@@ -251,21 +256,21 @@ Leakage is given at each corner by Vt class. ``make leakage`` reads the final da
      - 3.094 mW
      - 3.094 mW
    * - other
-     - 979,708
-     - 28,155 um²
+     - 975,349
+     - 28,030 um²
      - 0
      - 0
      - 0
    * - total
-     - 1,073,480
+     - 1,070,384
      - 79,028 um²
-     - 5.035 mW
+     - 5.040 mW
      - 3.337 mW
      - 3.237 mW
 
-SS is the worst corner. The SLVT cells are 12.0% of the standard cells and 7% of their area, but they give 38% of the standard cells' leakage at SS and half of it at TT. The macro rows are estimates, because the macro's typical view (128.9 uW each) serves every corner, while the kit's cells leak eight times as much at SS as at TT. The cells' figures are the Liberty's leakage by state at the timer's default signal probability of one half, not at the workload's activity, so the TT total lies slightly below the 3.37 mW that sign-off run 6 gave on the workload.
+SS is the worst corner. The SLVT cells are 11.6% of the standard cells and 7% of their area, but they give 37% of the standard cells' leakage at SS and half of it at TT. The LVT and SLVT rows include the 1,008 spare cells. The macro rows are estimates, because the macro's typical view (128.9 uW each) serves every corner, while the kit's cells leak eight times as much at SS as at TT. The cells' figures are the Liberty's leakage by state at the timer's default signal probability of one half, not at the workload's activity.
 
-Moving SLVT cells back to LVT where setup allows was tried on route_07 (run leakage_01). It took the SLVT share to 1.5% and the SS total to 4.605 mW, 8.5% less, while setup at SS fell from +31.0 ps to +25.0 ps. The change was to be kept only for a tenth or more, so route_07 keeps its cells.
+Moving SLVT cells back to LVT where 25 ps of setup stays at every corner (``make leakage_trial``, on a copy) took 10,096 of them to LVT on route_09 and the SS total to 4.599 mW, 8.7% less. On route_07 the same recovery gave 8.5% (run leakage_01). It was to be kept only for a tenth or more, so route_09 keeps its cells. Swapping every SLVT cell outside the clock tree, with no regard to slack, gave 10.2% on route_07, so a tenth cannot be reached without giving up setup below the flow's aim.
 
 Layer restriction
 -----------------

@@ -240,6 +240,8 @@ The Liberty views are models of the routed block in ``func`` mode, one per corne
 
 The slacks are those of sign-off run 6 on the flat layout of route_07. The views carry the block's derates, so a top level that derates its cells should leave the block's instance out. They do not carry the bounds on the reset pins, and there is no ``shift`` view. The top level times the scan ports in ``shift`` from the netlist, the parasitics and the ``shift`` SDC. How closely the views follow the routed netlist is given in Cavern-MTS hand-off, section Timing models. The kit has a single set of extraction rules, and sign-off found the same 251.9 pF of wire capacitance at each corner.
 
+Hold inside the block is built for flat timing at the top level. On this kit a block's internal hold read 4 to 6 ps worse in flat top-level timing, with the top's own extraction around it, than in the block alone. The block therefore keeps at least 6 ps of hold over both modes and every corner at sign-off, with the specification's 8 ps of hold uncertainty still in, and every macro path keeps 6 ps in ``make macro_bound``. Those 6 ps are the top level's share: a top level that times the block flat may use them, and needs no more for hold inside the block. Sign-off's configuration holds the figure as a goal, and the bound fails under it.
+
 Because the ports are registered next to their pins, no arc of the views passes through a macro. The following rest on the typical-only SRAM view and are estimates:
 
 - the internal paths into and out of the macros at the slow and fast corners, including the crossbar and the read registers placed near it

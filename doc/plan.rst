@@ -546,7 +546,7 @@ The flow then adds cells in each stage. The table counts the instances of the fi
      - 99,946
      - 93,772
 
-The estimate missed the synthesized size by about 6,000 and left out placement repair, which took 8,845 cells in route_05, while hold repair took a tenth of what was planned once the scan chains followed the clock gates (run route_03). Release 1.2 recovered 6,174 instances, and sign-off run 6 placed 93,748 on route_07 from a clean build of commit ``7b9d941``. The RTL gave 3,928 of them at synthesis, and the placement of run place_02, which keeps none of the placer's own buffering, sizes instead of buffering at placement and ties each macro's unused pins to one tie, gave most of the rest, while hold repair took more (runs rtl_01, place_02 and route_07). The block stays about 8,700 instances over the specification's 85,000 with ``SORT_BLOCK`` = 16, and this stands open in ``signoff/pending``. About 21,000 inverters remain, five sixths of them on a flop's inverting output. Synthesis could store 13,000 registers as their complement and save about 8,000 instances, but sign-off pairs every register with the RTL by name and value, so that would have to be written into the RTL, unit by unit (run synth_02). ``SORT_BLOCK`` = 8 gave 55,524 cells at synthesis (run synth_01), further from the target.
+The estimate missed the synthesized size by about 6,000 and left out placement repair, which took 8,845 cells in route_05, while hold repair took a tenth of what was planned once the scan chains followed the clock gates (run route_03). Release 1.2 recovered 6,174 instances, and sign-off run 6 placed 93,748 on route_07 from a clean build of commit ``7b9d941``. The RTL gave 3,928 of them at synthesis, and the placement of run place_02, which keeps none of the placer's own buffering, sizes instead of buffering at placement and ties each macro's unused pins to one tie, gave most of the rest, while hold repair took more (runs rtl_01, place_02 and route_07). The block stays about 8,700 instances over the specification's 85,000 with ``SORT_BLOCK`` = 16, and this stands open in ``signoff/pending``. Release 1.3 (route_08) places 95,012 instances, 1,008 of them spare cells (section Spare cells), so 94,004 without the spares. About 21,000 inverters remain, five sixths of them on a flop's inverting output. Synthesis could store 13,000 registers as their complement and save about 8,000 instances, but sign-off pairs every register with the RTL by name and value, so that would have to be written into the RTL, unit by unit (run synth_02). ``SORT_BLOCK`` = 8 gave 55,524 cells at synthesis (run synth_01), further from the target.
 
 Floorplan
 ---------
@@ -687,7 +687,7 @@ The four-input NAND and NOR are barred with the weak cells, so the four-input ga
 
 The spare flops stay out of the scan chains. The chains are stitched before placement, and their lengths and order are part of the hand-off to test, so they stay valid through any metal-only change. A spare flop that a change uses becomes a non-scan flop, and that change lists it. ``check_spares`` compares the final layout with placement and with ``flow/spares_used.txt``, where a change names every spare pin it connects, and fails on a spare that is missing, moved, outside its box or connected to anything but its ties and the clock.
 
-The spares are 1,008 instances, about 1.1% of the block. Run spares_01 placed 94,553 instances, of them 1,008 spares, so the block holds 93,545 instances without them (93,748 in release 1.2).
+The spares are 1,008 instances, about 1.1% of the block. Run spares_01 placed 94,553 instances, of them 1,008 spares, so the block held 93,545 instances without them (93,748 in release 1.2). Release 1.3 (route_08, sign-off run 7) has 95,012 instances, of them 1,008 spares, so 94,004 without them. The hold aim of release 1.3 took part of the difference (1,538 hold buffers against 1,332 in route_07).
 
 Status
 ------
