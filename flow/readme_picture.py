@@ -80,11 +80,15 @@ macros = []
 taps = 0
 cells = pya.Region()
 rows = pya.Region()
+spare_groups = {}
 for instance in top.each_inst():
     master = instance.cell.name
     if master not in sizes:
         continue
     box = instance.trans * sizes[master]
+    group = re.match(r"spare_(x\d+y\d+)_", instance.property("instance") or "")
+    if group:
+        spare_groups[group.group(1)] = spare_groups.get(group.group(1), box) + box
     if master.startswith("fakeram"):
         number = re.search(r"\[(\d+)\]", instance.property("instance") or "")
         macros.append((box, number.group(1) if number else ""))
@@ -163,6 +167,9 @@ block = pya.Region(die) - pya.Region(notch)
 draw("block", block)
 draw("rows", rows)
 draw("cells", cells)
+# Each spare group as a square mark, large enough to see at this scale
+for box in spare_groups.values():
+    draw("spares", pya.Region(pya.Box(box.center(), box.center()).enlarged(2200, 2200)))
 draw("notch", pya.Region(notch))
 # Abutting macros are drawn a little smaller to keep a gap between them
 for box, number in macros:
@@ -197,7 +204,7 @@ zoom = 4.5
 column = die.right + 16000
 inset_top = die.top - 145000
 magnify = pya.ICplxTrans(zoom, 0, False, pya.Vector(column - window.left * zoom, inset_top - window.top * zoom))
-for name in ("block", "rows", "cells", "notch", "macros", "VDD", "VSS", "outline"):
+for name in ("block", "rows", "cells", "spares", "notch", "macros", "VDD", "VSS", "outline"):
     clipped = pya.Region(canvas.shapes(layers[name])) & pya.Region(window)
     draw(name, clipped.transformed(magnify))
 draw("detail", pya.Region(window))
@@ -209,6 +216,7 @@ label(f"notch corner at {zoom:g}x", inset.left, inset.bottom - 7000, 6500)
 legend = [
     ("macros", "SRAM macro, numbered"),
     ("cells", "standard cells"),
+    ("spares", "spare cell group"),
     ("rows", "rows, filler cells only"),
     ("notch", "notch, no cells or metal"),
     ("VDD", "M7 strap, VDD"),
@@ -232,6 +240,7 @@ styles = {
     "block": (0xffffff, 0x9a9a9a, 0),
     "rows": (0xe4e4e4, 0xe4e4e4, 0),
     "cells": (0x8fb98b, 0x8fb98b, 0),
+    "spares": (0x202020, 0x202020, 0),
     "notch": (0x9a9a9a, 0x8c8c8c, 5),
     "macros": (0x8c7bb5, 0x3f3269, 0),
     "VDD": (0xd62728, 0xd62728, 0),
@@ -262,6 +271,6 @@ width = int(globals().get("width", 1400))
 height = round(width * area.height() / area.width())
 view.save_image_with_options(out, width, height, 0, 2, 0, area.to_dtype(picture.dbu), False)
 print(f"readme_picture: wrote {out}, {width} x {height} px, {len(macros)} macros, "
-      f"{cells.count() - taps} cells and {taps} taps, "
+      f"{cells.count() - taps} cells and {taps} taps, {len(spare_groups)} spare groups, "
       f"{straps['VDD'].count()} VDD and {straps['VSS'].count()} VSS straps on M7, "
       f"{pins['M4'].count()} pins on M4 and {pins['M5'].count()} on M5")
