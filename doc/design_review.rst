@@ -245,3 +245,7 @@ R21 to R24 are closed by runs route_03 and route_05 and by sign-off runs 3 and 4
 R32 to R37 are closed by the runs and checks named in their rows, on route_06, the layout of release 1.1: sign-off run 5 passed with the feed of R32, ``make handoff_checks`` and ``make macro_bound`` passed on its hand-off, and ``check_scan_enable`` ran in the same ``make signoff``.
 
 R38 stays partly open. Sign-off run 6 passed release 1.2 (route_07) with the locked testbench, 93,748 instances and the chunk time unchanged, and the instance row stays in ``signoff/pending`` with that figure.
+
+R39 to R43 are closed by the runs and checks named in their rows, on route_09, the layout of release 1.3: sign-off run 8 passed with the hold goal (+7.1 ps), ``make macro_bound`` kept +16.1 ps, ``make handoff_checks`` passed on its views, and ``check_spares`` and the ``access_count`` run passed in the same ``make signoff``. Sign-off run 7 on route_08 had failed the hold goal by 0.033 ps, which R39's last fix mends.
+
+R44 stays open until the sign-off of ``signoff/cavern_mts_eco.toml`` in a clean ``make signoff`` has passed. Its frozen, equiv and rtl checks passed on the change built on route_08 (run eco_02), and ``make eco-checks`` passes on route_09.

@@ -284,7 +284,7 @@ The copy is made beside the target and replaces it only once it has passed, and 
 Checks
 ------
 
-``make handoff_checks`` runs three checks on the hand-off. Each was seen to fail on a hand-edited copy of its input, as listed. All three pass on the hand-off of route_07, in the project's build and in the clean build of sign-off run 6, as they did on route_06 in sign-off run 5.
+``make handoff_checks`` runs three checks on the hand-off. Each was seen to fail on a hand-edited copy of its input, as listed. All three pass on the hand-off of route_09, in the project's build and in the clean build of sign-off run 8, and on the hand-off of release 1.4's change (``make eco-checks``).
 
 .. list-table::
    :header-rows: 1
@@ -293,7 +293,7 @@ Checks
    * - target
      - checks
      - seen to fail on
-     - result on route_07
+     - result on route_09
    * - ``check_abstract``
      - ``SIZE`` against the outline, obstructions over the whole L on M1 to M7, nothing inside the notch on any layer, an ``OVERLAP`` shape equal to the L, no pin, obstruction or supply wire of the routed DEF past the L, each signal pin on its edge and layer and each port with a pin, the supply pins equal to the M7 straps of the routed DEF, no layer above M7
      - a copy of the LEF with six edits, one for each of the first checks, the earlier abstract, whose obstructions listed the block's shapes one by one and left 2,300 to 29,800 um² of the L open on each layer, and the abstract of release 1.0, which has no overlap shape and whose 108 strap pins, with 155 supply wires of its DEF, reach past the L

@@ -17,3 +17,8 @@ route_07,final (GDS),16,93748,,28241,384,12.0,,31.0,0,5.1,0,0,route_07.rst,359.8
 signoff_06,sign-off (route_07) release 1.2,16,93748,,28241,384,12.0,17165,40.9,0,3.9,,0,signoff_06.rst,359.9,220.9,27.1,,1002,281,49
 leakage_01,final (trial on route_07) not kept,16,93748,,28241,384,1.5,,25.0,0,5.1,,0,leakage_01.rst,359.8,220.0,,,1002,281,49
 eco_01,synthesis (release 1.4 copy),16,83778,83517,28241,384,3.4,46780,0,0,,,,eco_01.rst,,,,,,,
+route_08,final (GDS) first layout of release 1.3,16,95012,,28241,384,11.6,,55.0,0,7.1,0,0,route_08.rst,349.9,221.1,,,1180,188,170
+signoff_07,sign-off (route_08) failed the hold goal,16,95012,,28241,384,11.6,17290,55.0,0,6.0,,0,signoff_07.rst,,,,,1180,188,170
+route_09,final (GDS) release 1.3,16,95011,,28241,384,11.6,,55.0,0,7.1,0,0,route_09.rst,349.9,221.1,,,1180,188,169
+signoff_08,sign-off (route_09) release 1.3,16,95011,,28241,384,11.6,17290,55.0,0,7.1,,0,signoff_08.rst,349.9,,25.0,,1180,188,169
+eco_02,metal change of release 1.4 on route_09,16,95011,,28241,384,11.6,,55.0,0,7.1,0,0,eco_02.rst,,,,,1180,188,169

@@ -1,15 +1,15 @@
 name,figure,value
 cavern_mts,bench_chunk_cycles,6224
-cavern_mts,cell_area_um2,17164.8
+cavern_mts,cell_area_um2,17289.8
 cavern_mts,core_area_um2,108564
 cavern_mts,die_area_um2,108751
 cavern_mts,excepted_endpoints,380
 cavern_mts,exceptions,10
-cavern_mts,hold_slack_ns,0.003911
+cavern_mts,hold_slack_ns,0.007118
 cavern_mts,max_delays_ns,2.714
 cavern_mts,period_ns,0.714
-cavern_mts,power_mw,233.266
-cavern_mts,setup_slack_ns,0.040943
+cavern_mts,power_mw,232.831
+cavern_mts,setup_slack_ns,0.055014
 cavern_mts,synth_cells,83774
 cavern_mts,timed_endpoints,119072
-cavern_mts,wire_length_um,1.47897e+06
+cavern_mts,wire_length_um,1.48248e+06

@@ -9,53 +9,58 @@ the fabric clock holds configuration, error status and counters. The block is
 implemented flat on ASAP7 with the metal stack cut to M7, at 1.40 GHz at the
 slow corner.
 
-![Final layout of run route_07](doc/images/cavern_mts_routed.png)
+![Final layout of run route_09](doc/images/cavern_mts_routed.png)
 
-The final layout of run route_07 (release 1.2), drawn by `make readme_picture`.
+The final layout of run route_09 (release 1.3), drawn by `make readme_picture`.
 The 24 SRAM macros stand in three tiers around the standard cells, the notch at
 the top right is left to the neighbouring block, and the VDD and VSS straps run
-north-south on M7. Signal pins sit on the west edge (M4) and on the north and
-south edges (M5). Signal routing is left out.
+north-south on M7. The black marks are the 72 groups of spare cells. Signal
+pins sit on the west edge (M4) and on the north and south edges (M5). Signal
+routing is left out.
 
-**Status: signed off, release 1.2.** Sign-off run 6, made by `make signoff`
-from a clean checkout of commit `7b9d941`, ended in SIGNOFF PASS for
-`cavern_mts`, with all 28 checks passed in func and shift at every corner, the
-locked testbench and limits, the outline goal in and the IR drop judged at the
-feed points that the block asks of the top level (run record signoff_06). The
-project's own instance target stays open in `signoff/pending` (see Open).
+**Status: signed off, release 1.3; release 1.4 in sign-off.** Sign-off run 8,
+made by `make signoff` from a clean clone of commit `022991f`, ended in SIGNOFF
+PASS for `cavern_mts`, with all 28 checks passed in func and shift at every
+corner and the new goal of 6 ps of hold for the top level met (+7.1 ps), on the
+layout of run route_09 with its 72 groups of spare cells (run record
+signoff_08). The same `make signoff` goes on to release 1.4's metal change and
+its own sign-off (see Release 1.4). The project's own instance target stays
+open in `signoff/pending` (see Open).
 
 ## Targets and measured results
 
-Figures from sign-off run 6 (release 1.2, clean checkout of commit `7b9d941`,
-layout of run route_07) unless the row names another run. Own checks are
+Figures from sign-off run 8 (release 1.3, clean clone of commit `022991f`,
+layout of run route_09) unless the row names another run. Own checks are
 the project's scripts named in the last column.
 
 | target (block implementation specification) | limit | measured | from |
 |---|---|---|---|
-| core_clk at SS, 0.63 V, 100 C | 714 ps, setup slack ≥ 0 | +40.9 ps | sign-off slack |
+| core_clk at SS, 0.63 V, 100 C | 714 ps, setup slack ≥ 0 | +55.0 ps | sign-off slack |
 | fabric_clk | 2.0 ns | met (every endpoint has positive slack) | sign-off slack |
-| hold, every mode and corner | ≥ 0 | +3.9 ps (func, FF) | sign-off slack |
+| hold, every mode and corner | ≥ 0, and 6 ps for the top level | +7.1 ps (FF) | sign-off slack and goals |
 | uncertainty, port budgets, derates | 21/60/8 ps, 290/320 ps, 1.0 ns | as specified | sign-off sdc |
 | modes | func and shift | both timed at SS, TT, FF | sign-off corners |
-| `scan_en` settling | 5.0 ns budget, 10 ns shift | +3,904 ps setup, +94.0 ps hold, 28,625 pins | `make check_scan_enable` |
+| `scan_en` settling | 5.0 ns budget, 10 ns shift | +4,058 ps setup, +81.4 ps hold, 28,625 pins | `make check_scan_enable` |
 | full scan, 16 chains | every chain shifts | 14 × 1,869 + 1,866 + 209 flops, pass | `make scan_sim` |
 | clock gating | throughout | 384 clock gates | synthesis |
-| SLVT share of instances | ≤ 25% | 12.0% | `make check_final` |
+| SLVT share of instances | ≤ 25% | 11.6% | `make check_final` |
 | outline, L at 1.1:1 with notch | 62% of the L, release 1.0's box | 346.03 × 314.28 µm, 61.10% | `make check_floorplan`, sign-off goals |
 | abstract | L, nothing past the outline | overlap shape of the L, 0 shapes outside | `make check_abstract` |
 | pin edges | trace west, rows south, AHB and irq north | pass | `make check_floorplan`, `make check_abstract` |
 | layers | M1 to M7, no shape above M7 in the GDS | pass | sign-off routing, `make check_layers` |
 | grid share of tracks | M7 ≤ 30%, M6 ≤ 20% | 21.0%, 15.4% | `make grid_tracks` |
-| static IR drop, 5 mW a macro | ≤ 3% a rail | VDD 1.52%, VSS 1.58%, fed every 100 µm | sign-off ir, `make check_power_feed` |
-| SRAM paths, view scaled to SS and FF | slack ≥ 0 | +210.2 ps setup, +3.6 ps hold | `make macro_bound` |
+| static IR drop, 5 mW a macro | ≤ 3% a rail | VDD 1.53%, VSS 1.63%, fed every 100 µm | sign-off ir, `make check_power_feed` |
+| SRAM paths, view scaled to SS and FF | setup ≥ 0, hold ≥ 6 ps | +231.4 ps setup, +16.1 ps hold | `make macro_bound` |
 | chunk rate | ≤ 6,400 cycles | 6,224 | sign-off goals (workload run) |
-| instances | about 85,000 | 93,748 | sign-off placement |
+| instances | about 85,000 | 95,011, of them 1,008 spare cells | sign-off placement |
 | SRAM macros | 24 | 24 | sign-off macros |
 | DRC, LVS | no class beyond a stock block's | pass | sign-off drc, lvs |
 | coverage | 90% lines and branches | 100%, 100% | sign-off coverage |
 | mutants | 85% all, 70% control | 86.7%, 90% | sign-off mutants |
-| clock tree, core_clk at SS | | 360 ps, 27.1 ps skew; 1,332 hold buffers | sign-off clocks; run route_07 |
+| clock tree, core_clk at SS | | 350 ps, 25.0 ps skew; 1,537 hold buffers | sign-off clocks; run route_09 |
 | power on the workload run | | 233 mW (214 mW macros) | sign-off power |
+| leakage by Vt class, SS / TT / FF | | 5.04 / 3.34 / 3.24 mW | `make leakage` on route_09 |
+| timing views against the routed block | ≤ 2 ps | 0.19 ps | `make check_timing_model` |
 
 Every path through an SRAM rests on its typical-only timing view, and
 `make macro_bound` gives the bound above for it.
@@ -64,15 +69,68 @@ Every path through an SRAM rests on its typical-only timing view, and
 
 `signoff/pending` lists what is not met:
 
-- instances: 93,748 placed against the specification's about 85,000.
+- instances: 95,011 placed in release 1.3, of them 1,008 spare cells, so
+  94,003 without the spares, against the specification's about 85,000.
   Release 1.2 recovered 6,174 of release 1.0's 99,922 (runs rtl_01 and
-  place_02). Most of the rest is the network, about 40,000 cells, and some
-  21,000 inverters on the flops' inverting outputs, which synthesis cannot
-  absorb while sign-off pairs every register with the RTL by name (run
-  synth_02, Cavern-MTS plan, section Measured size).
+  place_02), and release 1.3's hold aim took about 200 hold buffers back. Most
+  of the rest is the network, about 40,000 cells, and some 21,000 inverters on
+  the flops' inverting outputs, which synthesis cannot absorb while sign-off
+  pairs every register with the RTL by name (run synth_02, Cavern-MTS plan,
+  section Measured size).
 
-Hold at the fast corner is thin, +3.9 ps inside the block at sign-off, and
-the SRAM bound leaves +3.6 ps of hold at one macro's enable.
+Release 1.3 keeps 6 ps of hold for the top level's flat timing, which sign-off
+now holds as a goal. The spare mix has one four-input gate of each sense a
+group, so a wide zero test such as release 1.4's spreads over six groups (run
+eco_02).
+
+## Release 1.3
+
+Release 1.3 is the block as sign-off run 8 judged it: the RTL of release 1.2 and
+the flow of commit `022991f`, on the outline, pins, budgets and supply feed of
+release 1.1. A chip integration team read release 1.2 for a top level that times
+its eight slices flat and changes them in metal, and five items came out of it,
+each with a design review row (R39 to R43).
+
+- Hold for flat top-level timing (R39). The stages after routing now judge hold
+  as sign-off does: OpenROAD extracts the block, the SPEF is read for each corner
+  and the constraints after it, and a last hold stage repairs with the fast
+  corner alone (runs hold_01, route_08 and route_09). Both aim at 7 ps, and the
+  SRAM clocks are asked for 115 ps of lead. Sign-off's configuration has a goal
+  of 6 ps on hold, which failed run 7 by 0.033 ps at an AHB input before the
+  constraints were read after the parasitics (run record signoff_07).
+  `make macro_bound` fails under 6 ps and keeps +16.1 ps.
+- Spare cells (R40): 72 groups of 14, 1,008 instances, made after global
+  placement, tied, held and FIRM, with `make check_spares` (run spares_01).
+- SRAM access counts (R41): the `access_count` run in `make bench`, `make
+  signoff` and CI catches mutants 22, 92 and 99 applied by hand. Sign-off's own
+  mutant score does not see it (86.7% and 90% again).
+- Port wires in the timing views (R42): the views are at most 0.19 ps from the
+  routed block (release 1.2: 1.86 ps).
+- Leakage at each corner (R43): SS 5.04 mW, TT 3.34 mW, FF 3.24 mW; moving SLVT
+  cells back to LVT would cut SS by 8.7%, short of a tenth, so it is not kept.
+
+| figure | release 1.2 (run 6) | release 1.3 (run 8) |
+|---|---|---|
+| verdict | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 28 checks and the hold goal |
+| setup, func SS / hold, worst of both modes and all corners | +40.9 ps / +3.9 ps | +55.0 ps / +7.1 ps |
+| hold buffers (tree, global route, ECO) | 1,332 | 1,537 (1,180, 188, 169) |
+| SLVT share | 12.0% | 11.6% |
+| instances, of them spares | 93,748 | 95,011, 1,008 |
+| cell area, placed | 17,165 µm² | 17,290 µm² |
+| power on the workload (TT) | 233.3 mW | 232.8 mW |
+| IR drop, VDD / VSS | 1.52% / 1.58% | 1.53% / 1.63% |
+| SRAM bound, FF hold | +3.6 ps | +16.1 ps |
+| mutants, coverage | 86.7% / 90%, 100% / 100% | 86.7% / 90%, 100% / 100% |
+| chunk time | 6,224 cycles | 6,224 cycles |
+
+The final DEF and GDS of run 8 have the SHA-256 in `runs/signoff_08.sha256`. A
+build of the same commit gave the same two files, byte for byte, and release
+1.4 starts from them.
+
+Run 8 took 97 minutes of sign-off after a 27-minute build. Run 7, on route_08,
+failed only the new hold goal, by 0.033 ps (run record signoff_07). Commits
+after `022991f` change only documents, records and the README picture's
+script.
 
 ## Release 1.2
 
@@ -155,9 +213,11 @@ committed.
 |---|---|
 | `make ci` | the test command, run by CI (`.ci/run`) |
 | `make` | synthesis, floorplan, grid, scan, placement, clock tree, routing, ECO, GDS, hand-off views, the picture, the SRAM timing bound and the own checks |
-| `make signoff` | the above, then `check_final`, `check_scan_enable`, `check_power_feed`, `check_spares`, `xcheck`, `model`, `bench`, `eco-function`, `eco-synth` and `signoff run signoff/cavern_mts.toml` (`SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`) |
+| `make signoff` | the above, then `check_final`, `check_scan_enable`, `check_power_feed`, `check_spares`, `xcheck`, `model`, `bench`, `eco-function`, `eco-synth` and `signoff run signoff/cavern_mts.toml`; then release 1.4's change on that layout (`eco-checks`) and `signoff run signoff/cavern_mts_eco.toml` (`SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`) |
 | `make bench`, `make model`, `make xcheck` | the testbench runs with the SRAM access count run (`make access_count` alone), the reference model on `tests/cases`, the four-state reset check |
 | `make eco-function`, `make eco-synth` | the patch of release 1.4 applied to a copy in `build/eco/src`, then the model, the four-state check and the bench on the copy; synthesis of the copy to `build/eco/synth.v` |
+| `make eco-layout`, `make eco-checks` | release 1.4's metal change on release 1.3's rebuilt layout (it starts only if the DEF and GDS have the SHA-256 of `runs/signoff_08.sha256`), and its hand-off, spare and hand-off checks under `build/eco` |
+| `make check_spares`, `make leakage`, `make leakage_trial` | the spare cells of the final layout against placement and `flow/spares_used.txt`, leakage by Vt class at SS, TT and FF, and the SLVT to LVT recovery tried on a copy |
 | `make scan_sim`, `make check_final`, `make layout-equiv` | scan shift through every chain, the landing check of the routed layout, equivalence of a layout netlist with the RTL |
 | `make handoff`, `make handoff_checks` | GDS, LEF, Liberty at slow, typical and fast, netlist, SPEF per corner, SDC per mode and the layer restriction script under `build/cavern_mts/handoff`, and the checks of the abstract, the timing views and the layer restriction |
 | `make clock_classes`, `make clock_report` | hold repair and near setup misses by path class, and core_clk insertion, skew and hold buffers per stage of the routed block |
@@ -170,12 +230,14 @@ bench, coverage and mutant checks; the reference model, the four-state check,
 the SRAM access count run and `eco-function`; and the flow at full size through routing and
 GDS with the own checks, `check_final` (legal placement, connected supplies, routed nets, SLVT share,
 and no router marker or negative slack that `signoff/pending` does not list),
-`check_scan_enable`, `check_power_feed`, the abstract and layer restriction
+`check_scan_enable`, `check_power_feed`, `check_spares`, the abstract and layer restriction
 checks, equivalence of the final netlist
-with the RTL, and `signoff run --early` on the placed design. The picture and
-the timing views are left to `make`. On this machine `make ci` took 10
-minutes from a clean checkout of commit `997f1fa` (the code of release 1.2)
-with an empty `HOME`.
+with the RTL, `signoff run --early` on the placed design, and release 1.4's
+change with `eco-checks`. The picture and
+the timing views are left to `make`. On this machine `make ci` (`.ci/run`)
+took 24 minutes from a clean clone of commit `0b1f8f2` (the flow, RTL and
+scripts of releases 1.3 and 1.4) with an empty `HOME`, release 1.4's change
+included.
 
 ## RTL freeze
 
