@@ -18,13 +18,13 @@ north-south on M7. The black marks are the 72 groups of spare cells. Signal
 pins sit on the west edge (M4) and on the north and south edges (M5). Signal
 routing is left out.
 
-**Status: signed off, release 1.3; release 1.4 in sign-off.** Sign-off run 8,
+**Status: signed off, release 1.3; release 1.4 built and checked, its sign-off open.** Sign-off run 8,
 made by `make signoff` from a clean clone of commit `022991f`, ended in SIGNOFF
 PASS for `cavern_mts`, with all 28 checks passed in func and shift at every
 corner and the new goal of 6 ps of hold for the top level met (+7.1 ps), on the
 layout of run route_09 with its 72 groups of spare cells (run record
 signoff_08). The same `make signoff` goes on to release 1.4's metal change and
-its own sign-off (see Release 1.4). The project's own instance target stays
+its own sign-off, which did not finish within the session (see Release 1.4). The project's own instance target stays
 open in `signoff/pending` (see Open).
 
 ## Targets and measured results
@@ -82,6 +82,42 @@ Release 1.3 keeps 6 ps of hold for the top level's flat timing, which sign-off
 now holds as a goal. The spare mix has one four-input gate of each sense a
 group, so a wide zero test such as release 1.4's spreads over six groups (run
 eco_02).
+
+## Release 1.4
+
+Release 1.4 lets a trace source close a chunk with a null closing beat, a beat
+with `tkeep` all zero and `tlast` high, which ends the chunk with no record and
+no error (Cavern-MTS interface, section Trace input). It is made as a
+metal-only ECO on release 1.3's final layout, from its spare cells. The sources
+of release 1.3 stay as they are, the change to RTL, model and testbench is a
+patch in `eco/` that make applies to a copy, and the ECO script runs on release
+1.3's database, rebuilt by make and checked against the SHA-256 of sign-off run
+8. Design review row R44, `eco/README.rst` and runs eco_01 and eco_02 give the
+details, and `tools/README.rst` the tools of each step.
+
+The change takes 24 spare gates from six groups next to the trace input and
+routes its 73 nets again with every other net held. It adds, removes, resizes
+and moves no cell, fill included. The planned patch, a zero test of the lower
+half gated by `tlast`, would have changed nothing on its own: release 1.3's
+netlist has no net for a zero lower half, so each entry's 16 lower bits are
+tested from their flops and the upper half and `tlast` come from the
+`0000_FFFF` decode's own terms.
+
+**Not yet signed off.** What has passed, at commit `022991f` or on its layout:
+
+| check | result | from |
+|---|---|---|
+| bench, model, four-state check on the patched copy | pass (13 bench runs and the access count run, 8 cases) | `make eco-function`, in `make ci` |
+| sign-off lock, design, bench, coverage, mutants of the ECO configuration | pass; coverage 100% / 100%, mutants 86.7% / 90% | run eco_01 |
+| frozen: cells added, removed, resized, moved; nets routed again | 0, 0, 0, 0; 73 | sign-off frozen on the change built on route_08 (run eco_02) |
+| equiv against the patched RTL's synthesis, rtl against the patched RTL | pass, pass | sign-off on route_08's change (run eco_02) |
+| setup / hold, flow's reading, before and after the change | +55.0 / +7.1 ps both; patch paths +69.7 / +20.5 ps | run eco_02 on route_09 |
+| spares against the change's list, hand-off checks on the change's views | pass | `make eco-checks` on route_09, in `make ci` |
+
+The clean `make signoff` that signs off both configurations one after the
+other was started from commit `022991f` and passed the base (run 8), but the
+sign-off of `signoff/cavern_mts_eco.toml` did not finish within the session.
+That sign-off, and with it the release, stay open.
 
 ## Release 1.3
 
