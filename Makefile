@@ -13,6 +13,7 @@ SIGNOFF_FLAGS ?=
 include flow/flow.mk
 include flow/layout.mk
 include flow/route.mk
+include flow/grade.mk
 include tb/bench.mk
 include tools/sim.mk
 include tb/scan.mk
