@@ -689,6 +689,56 @@ The spare flops stay out of the scan chains. The chains are stitched before plac
 
 The spares are 1,008 instances, about 1.1% of the block. Run spares_01 placed 94,553 instances, of them 1,008 spares, so the block held 93,545 instances without them (93,748 in release 1.2). Release 1.3 (route_08, sign-off run 7) has 95,012 instances, of them 1,008 spares, so 94,004 without them. The hold aim of release 1.3 took part of the difference (1,538 hold buffers against 1,332 in route_07).
 
+Speed grade at 1.6 GHz
+----------------------
+
+The next speed grade runs ``core_clk`` at 1.60 GHz (625 ps) at SS, 0.63 V and 100 C, to take one 256-bit word per cycle from a 6.4 Gb/s HBM3 channel. Every other limit stays as the block implementation specification fixes it, among them the port budgets in ps, the uncertainty, the 6,400-cycle chunk, the SLVT share, the outline and the 6 ps hold goal. The period loses 89 ps, and the logic budget of Timing budget falls from about 540 ps to about 455 ps, or 19 fanout-of-4 delays.
+
+Run grade_01 timed release 1.3's layout (route_09) at 625 ps as sign-off times it, and then ran the flow again on the same netlist with the constraints at 625 ps. Release 1.3 misses by 34.0 ps at 206 endpoints (TNS -2,598 ps), exactly its 55.0 ps of slack at 714 ps less the 89 ps. The flow at 625 ps closed the same netlist with +17.8 ps of setup, no failing endpoint and +7.0 ps of hold in its own final report, at 19.7% SLVT (23.4% after placement) and 95,564 instances, 553 more than release 1.3. Standard-cell leakage at SS rose by 27% (1.95 to 2.48 mW). That layout was not signed off. So the gap that we measured is closed by repair and Vt alone, and what the next release has to buy is margin on the paths listed below.
+
+The classes below are those that failed on release 1.3 at 625 ps, or came within 25 ps of failing in the flow's layout at 625 ps. Costs are against the 6,224 cycles of a full chunk (see Throughput) and the 94,003 instances of release 1.3 without its spares.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 24 30 26
+
+   * - class
+     - measured (grade_01)
+     - fix at the cause
+     - cost
+   * - way pointer and prefetch buffer after the pop (queue count, state, read position, prefetch pointers and head gate of a way, from a way's or a node's head)
+     - route_09 -18.6 ps at 21 ends; placement -47.4 ps; flow at 625 ps +19.6 ps
+     - The way computes its next queue, state, pointers and head-gate enable both for a pop and for none from its registers, and the pop only selects at the last gate. The pop still ripples down the tree in the cycle, so the tree keeps one record per cycle.
+     - No cycle. About 60 cells a way, some 500 instances. Both cycle rules hold.
+   * - next group start (``next_start_q + group_span``)
+     - route_09 -34.0 ps at 8 ends, 15 cells, mostly a ripple of full adders
+     - The sum is registered a cycle ahead. The span is fixed for the pass, and a way's markers come at least two cycles apart, so the registered sum is always current when a marker issues.
+     - No cycle. 15 flops a way, about 150 instances.
+   * - network stage to stage
+     - route_09 -27.8 ps at 137 ends, 17 cells, 43 ps of clock variation and a 57 ps hold buffer on the D pin; placement -10.7 ps at 12 ends
+     - Clock tree first: the clock gates of consecutive stages hang on one branch down to the leaf level, so that launch and capture share most of the tree. That returns most of the variation and removes the hold buffers that the skew between stages needs at FF. If that is not enough, each stage is split into a compare cycle and a swap cycle.
+     - Tree: no cycle and no instances. Split: 10 more cycles of network latency per block, so 6,234 cycles a chunk, and about 10,600 flops (11%).
+   * - refill request to the SRAM port register (queue, bank arbiter, 150 to 220 um of wire)
+     - route_09 -17.1 ps at 16 ends; flow at 625 ps +17.8 ps, 224 um
+     - The request nets are routed on M5 to M7, and each tier's last request mux is placed at the mouth of its channels. A register midway would make the refill five edges long.
+     - No cycle, a few dozen buffers. A register stage would break the rule of at most 4 refill cycles and needs a sixth credit, so it is not an option.
+   * - trace input (``s_axis_trace_tvalid`` to ``tready`` and the queue count)
+     - route_09 -28.9 ps, 8 cells, one of them a 56 ps hold buffer on the pin's net, and the input delay counts from the reference register's late arrival, 55 ps after the capture register's early one
+     - A third queue entry lets ``tready`` follow the registered count and the pop alone, so the pin feeds only the entry write and the count. The hold buffer stays, since the minimum input delay of 0 ps is part of the interface.
+     - No cycle. One 244-bit entry, about 300 instances.
+   * - clock gate enables (key former pair gates, way head gates)
+     - route_09 -5.6 to -16.0 ps at 14 ends, each with 18 to 68 ps of negative skew
+     - The tree builder places each gate below the branch that feeds its registers (a gate per leaf cluster where a gate drives several), so its clock pin arrives with its registers.
+     - No cycle. Up to 150 more clock gate instances.
+   * - merge writer to continuity generator (32-bit gap)
+     - route_09 -8.9 ps; placement -34.4 ps; flow at 625 ps +20.9 ps
+     - The gap and the limbs are split over the first two continuity stages, as the specification allows up to three.
+     - One cycle, so 6,225 cycles a chunk. About 70 flops. The row credit loop grows to 6 or 7 cycles, which the 8-entry FIFO still covers.
+
+We would try the fixes in this order. The flow at the new period comes first, since it closed the gap unaided. The clock tree changes come next, because they cost no cycle and no logic and act on every class at once: in grade_01 the clock variation took 26 to 43 ps from every path between flops, and of release 1.3's 1,757 hold buffers, 892 protect paths from the input ports and 267 the network stages. Then the changes inside a cycle in the RTL (way select, group start, third input entry), which keep every cycle rule. The continuity split costs a cycle and comes after them. The network split comes last, only if the tree does not bring the stages within margin, because it costs 11% more instances.
+
+With every fix, a full chunk takes 6,235 cycles, 165 under the limit, and the block grows by about 1,200 instances without the network split. No limit or cycle rule is shown to be out of reach at 625 ps. The nearest are the SLVT share, which placement's repair took to 23.4% of the 25% allowed, and the two cycle rules. The pop ripple through the tree and the refill request are the tightest paths of the flow's layout at 625 ps (+17.8 to +25 ps), and neither can take a register stage without breaking one record per cycle through each tree node or the four-cycle refill, so their margin has to come from work inside the cycle, the tree and the placement. These figures rest on one run of the flow at the new period, which was not signed off, and on the SRAM's typical-only model.
+
 Status
 ------
 
