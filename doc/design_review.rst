@@ -233,7 +233,7 @@ Every row stays open until the test or run in its last column has passed.
      - Release 1.4 makes a beat with ``tkeep`` all zero and ``tlast`` high a null closing beat, after the base masks of release 1.3 are ordered. The planned patch, a zero test of the lower half gated by ``tlast``, changes nothing on its own, because such a beat already fails both record tests, and release 1.3's netlist has no net for a zero lower half.
      - high
      - A metal-only change from 24 spare gates in six groups (``eco/README.rst``): a zero test of each entry's lower half from its flops' ``QN``, the accepted entry selected by a spare inverter and buffer next to ``accepted_ptr``, the upper half and ``tlast`` taken from the ``0000_FFFF`` decode's own terms, and one more term of ``err_tkeep``. The 73 changed nets are routed again with every other net held, and the build starts only from a base with the DEF and GDS hashes of sign-off run 8. On the rebuilt base the flow reads setup +55.0 ps and hold +7.1 ps before and after the change, and the patch's own paths keep +69.7 ps of setup and +20.5 ps of hold. A first trial that loaded ``accepted_ptr``'s inverter and the decode's ``OR5`` directly cost another path 52 ps of setup. The ECO stage checked frozen (0 cells added, removed, resized or moved, 73 nets routed again), equiv and rtl against the patched RTL, the spare check with the change's list, and the hand-off checks.
-     - runs eco_01 (function) and eco_02 (layout); ``make eco-checks``; sign-off of ``signoff/cavern_mts_eco.toml``
+     - runs eco_01 (function) and eco_02 (layout); ``make eco-checks``; sign-off run 10 of ``signoff/cavern_mts_eco.toml``
 
 Status
 ------
@@ -248,4 +248,4 @@ R38 stays partly open. Sign-off run 6 passed release 1.2 (route_07) with the loc
 
 R39 to R43 are closed by the runs and checks named in their rows, on route_09, the layout of release 1.3: sign-off run 8 passed with the hold goal (+7.1 ps), ``make macro_bound`` kept +16.1 ps, ``make handoff_checks`` passed on its views, and ``check_spares`` and the ``access_count`` run passed in the same ``make signoff``. Sign-off run 7 on route_08 had failed the hold goal by 0.033 ps, which R39's last fix mends.
 
-R44 stays open until the sign-off of ``signoff/cavern_mts_eco.toml`` in a clean ``make signoff`` has passed. Its frozen, equiv and rtl checks passed on the change built on route_08 (run eco_02), and ``make eco-checks`` passes on route_09.
+R44 is closed by sign-off run 10, the sign-off of ``signoff/cavern_mts_eco.toml`` in the clean ``make signoff`` of commit ``62a3f04``, whose first half (run 9) signed off release 1.3 again with run 8's SHA-256. It ended in SIGNOFF PASS with 29 checks: the frozen table unchanged on every item, no cell added, removed, resized or moved, 73 nets routed again, setup +55.0 ps and hold +7.1 ps as in release 1.3, IR drop 1.53% and 1.63%, 232.84 mW, 95,011 instances, and the patched bench, coverage and mutants passing.

@@ -47,7 +47,7 @@ Files
 Release 1.4
 -----------
 
-Release 1.4 changes the function in metal only, on release 1.3's layout (see Cavern-MTS interface, section Trace input, and ``eco/README.rst``). Its hand-off is written by ``make eco-handoff`` into ``build/eco/handoff``, with the same file names. These files are new: the GDS, the routed netlist, the three SPEF files and the three timing views. The change moves no cell and no pin, so the abstract, both SDC files and ``restrict_layers.tcl`` are release 1.3's, copied unchanged. The views change slightly even at ports that the change does not reach, because the new wires add coupling to the nets beside them (the first load point of one output table of the slow view moved from 1.43 to 1.56 fF). ``make eco-checks`` runs the spare check and the three checks below on this hand-off.
+Release 1.4 changes the function in metal only, on release 1.3's layout (see Cavern-MTS interface, section Trace input, and ``eco/README.rst``), and sign-off run 10 signed it off. Its hand-off is written by ``make eco-handoff`` into ``build/eco/handoff``, with the same file names, and its final DEF is ``build/eco/final.def``. These files are new: the GDS, the final DEF, the routed netlist, the three SPEF files and the three timing views. The change moves no cell and no pin, so the LEF abstract, the pins and their order, both SDC files and ``restrict_layers.tcl`` are release 1.3's, copied unchanged (the same SHA-256 in the build of run 10). The SHA-256 of the new DEF and GDS are in ``runs/signoff_10.sha256``. The views change slightly even at ports that the change does not reach, because the new wires add coupling to the nets beside them (the first load point of one output table of the slow view moved from 1.43 to 1.56 fF). ``make eco-checks`` runs the spare check and the three checks below on this hand-off.
 
 Constraints
 -----------

@@ -687,7 +687,7 @@ The four-input NAND and NOR are barred with the weak cells, so the four-input ga
 
 The spare flops stay out of the scan chains. The chains are stitched before placement, and their lengths and order are part of the hand-off to test, so they stay valid through any metal-only change. A spare flop that a change uses becomes a non-scan flop, and that change lists it. ``check_spares`` compares the final layout with placement and with ``flow/spares_used.txt``, where a change names every spare pin it connects, and fails on a spare that is missing, moved, outside its box or connected to anything but its ties and the clock.
 
-The spares are 1,008 instances, about 1.1% of the block. Run spares_01 placed 94,553 instances, of them 1,008 spares, so the block held 93,545 instances without them (93,748 in release 1.2). Release 1.3 (route_08, sign-off run 7) has 95,012 instances, of them 1,008 spares, so 94,004 without them. The hold aim of release 1.3 took part of the difference (1,538 hold buffers against 1,332 in route_07).
+The spares are 1,008 instances, about 1.1% of the block. Run spares_01 placed 94,553 instances, of them 1,008 spares, so the block held 93,545 instances without them (93,748 in release 1.2). Release 1.3 (route_08, sign-off run 7) has 95,012 instances, of them 1,008 spares, so 94,004 without them. The hold aim of release 1.3 took part of the difference (its hold repairs added 1,538 instances net, against 1,332 in route_07).
 
 Speed grade at 1.6 GHz
 ----------------------

@@ -26,3 +26,5 @@ grade_01_place,placement of route_09 timed at 625 ps,16,89331,,28241,384,15.4,16
 grade_01_final,final of route_09 timed at 625 ps,16,95011,,28241,384,11.6,17290,-34.0,-2597.8,,0,0,grade_01.rst,349.9,221.1,,,1180,188,169
 grade_01_flow_place,placement with the constraints at 625 ps,16,89473,,28241,384,23.4,16623,-30.3,-646.0,,,,grade_01.rst,,,,,,,
 grade_01_flow_final,final with the constraints at 625 ps (not signed off),16,95564,,28241,384,19.7,17402,17.8,0,7.0,0,0,grade_01.rst,378.4,229.5,,,718,8,179
+signoff_09,sign-off (route_09) release 1.3 again,16,95011,,28241,384,11.6,17290,55.0,0,7.1,,0,signoff_09.rst,349.9,,25.0,,1180,188,169
+signoff_10,sign-off of release 1.4's metal change on route_09,16,95011,,28241,384,11.6,17290,55.0,0,7.1,,0,signoff_10.rst,349.9,,25.0,,1180,188,169

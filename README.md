@@ -18,19 +18,22 @@ north-south on M7. The black marks are the 72 groups of spare cells. Signal
 pins sit on the west edge (M4) and on the north and south edges (M5). Signal
 routing is left out.
 
-**Status: signed off, release 1.3; release 1.4 built and checked, its sign-off open.** Sign-off run 8,
-made by `make signoff` from a clean clone of commit `022991f`, ended in SIGNOFF
-PASS for `cavern_mts`, with all 28 checks passed in func and shift at every
-corner and the new goal of 6 ps of hold for the top level met (+7.1 ps), on the
-layout of run route_09 with its 72 groups of spare cells (run record
-signoff_08). The same `make signoff` goes on to release 1.4's metal change and
-its own sign-off, which did not finish within the session (see Release 1.4). The project's own instance target stays
-open in `signoff/pending` (see Open).
+**Status: signed off, release 1.4 and release 1.3 under it.** One clean
+`make signoff SIGNOFF_FLAGS=--record` of commit `62a3f04` (the design and flow
+of `022991f`) ended in SIGNOFF PASS twice: sign-off run 9 for `cavern_mts`,
+release 1.3 on the layout of run route_09 with its 72 groups of spare cells,
+28 checks in func and shift at every corner and the 6 ps hold goal met
+(+7.1 ps); and sign-off run 10 for `cavern_mts_eco`, release 1.4's metal
+change on that layout, 29 checks with the frozen table and no cell added,
+removed, resized or moved (see Release 1.4). The project's own instance
+target stays open in `signoff/pending` (see Open).
 
 ## Targets and measured results
 
-Figures from sign-off run 8 (release 1.3, clean clone of commit `022991f`,
-layout of run route_09) unless the row names another run. Own checks are
+Figures from sign-off run 9 (release 1.3, clean clone of commit `62a3f04`,
+layout of run route_09) unless the row names another run. Sign-off run 10,
+release 1.4's metal change on the same layout, gave the same figures but for
+the wire length, and sign-off run 8 of commit `022991f` gave them too. Own checks are
 the project's scripts named in the last column.
 
 | target (block implementation specification) | limit | measured | from |
@@ -57,7 +60,7 @@ the project's scripts named in the last column.
 | DRC, LVS | no class beyond a stock block's | pass | sign-off drc, lvs |
 | coverage | 90% lines and branches | 100%, 100% | sign-off coverage |
 | mutants | 85% all, 70% control | 86.7%, 90% | sign-off mutants |
-| clock tree, core_clk at SS | | 350 ps, 25.0 ps skew; 1,537 hold buffers | sign-off clocks; run route_09 |
+| clock tree, core_clk at SS | | 350 ps, 25.0 ps skew; 1,757 hold buffers | sign-off clocks; runs route_09, grade_01 |
 | power on the workload run | | 233 mW (214 mW macros) | sign-off power |
 | leakage by Vt class, SS / TT / FF | | 5.04 / 3.34 / 3.24 mW | `make leakage` on route_09 |
 | timing views against the routed block | ≤ 2 ps | 0.19 ps | `make check_timing_model` |
@@ -103,21 +106,41 @@ netlist has no net for a zero lower half, so each entry's 16 lower bits are
 tested from their flops and the upper half and `tlast` come from the
 `0000_FFFF` decode's own terms.
 
-**Not yet signed off.** What has passed, at commit `022991f` or on its layout:
+**Signed off** by sign-off run 10, the second half of the clean `make signoff`
+of commit `62a3f04` whose first half, run 9, signed off release 1.3 again with
+the SHA-256 of run 8. The change's build checks that SHA-256 before it starts.
 
-| check | result | from |
+| figure | release 1.3 (run 9) | release 1.4 (run 10) |
 |---|---|---|
-| bench, model, four-state check on the patched copy | pass (13 bench runs and the access count run, 8 cases) | `make eco-function`, in `make ci` |
-| sign-off lock, design, bench, coverage, mutants of the ECO configuration | pass; coverage 100% / 100%, mutants 86.7% / 90% | run eco_01 |
-| frozen: cells added, removed, resized, moved; nets routed again | 0, 0, 0, 0; 73 | sign-off frozen on the change built on route_08 (run eco_02) |
-| equiv against the patched RTL's synthesis, rtl against the patched RTL | pass, pass | sign-off on route_08's change (run eco_02) |
-| setup / hold, flow's reading, before and after the change | +55.0 / +7.1 ps both; patch paths +69.7 / +20.5 ps | run eco_02 on route_09 |
-| spares against the change's list, hand-off checks on the change's views | pass | `make eco-checks` on route_09, in `make ci` |
+| verdict | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 29 checks |
+| frozen: base layers, placement, pins, pin order, outline, clock tree | | 0 changes each |
+| cells added, removed, resized, moved; nets routed again | | 0, 0, 0, 0; 73 (goals: 0 and at most 73) |
+| setup, func SS / hold, worst of both modes and all corners | +55.0 ps / +7.1 ps | +55.0 ps / +7.1 ps |
+| IR drop, VDD / VSS | 1.53% / 1.63% | 1.53% / 1.63% |
+| power on the workload (leakage) | 232.83 mW (3.37 mW) | 232.84 mW (3.37 mW) |
+| instances, of them spares | 95,011, 1,008 | 95,011, 1,008 (24 in use) |
+| bench on the patched copy, coverage, mutants | | 16 items, 100% / 100%, 86.7% / 90% |
+| chunk time | 6,224 cycles | 6,224 cycles |
 
-The clean `make signoff` that signs off both configurations one after the
-other was started from commit `022991f` and passed the base (run 8), but the
-sign-off of `signoff/cavern_mts_eco.toml` did not finish within the session.
-That sign-off, and with it the release, stay open.
+The whole make took 3 hours 45 minutes: the build and checks 28 minutes, run
+9 89 minutes, the change 5 minutes and run 10 103 minutes (run records
+signoff_09 and signoff_10). The change's final DEF and GDS have the SHA-256
+in `runs/signoff_10.sha256`. Before the sign-off, `make eco-function` passed
+on the patched copy (13 bench runs, the access count run and 8 cases, also in
+`make ci`), and `make eco-checks` passed the spare and hand-off checks on the
+change, with the patch's own paths at +69.7 ps of setup and +20.5 ps of hold
+(run eco_02).
+
+## Speed grade at 1.6 GHz
+
+Run grade_01 timed release 1.3's layout at 625 ps as sign-off times it (`make
+grade`): it misses by 34.0 ps at 206 endpoints, in the merger's paths behind
+the tree's pop, the network stages, the trace input, the refill requests and
+clock gate enables, with 26 to 43 ps of clock variation on each path between
+flops. The flow run again at 625 ps on the same netlist (`make grade_flow`)
+closed it at +17.8 ps with 19.7% SLVT, but that layout was not signed off.
+The Cavern-MTS plan, section Speed grade at 1.6 GHz, gives the fix for each
+class, its cost in cycles and instances, and the order to try them.
 
 ## Release 1.3
 
@@ -149,7 +172,7 @@ each with a design review row (R39 to R43).
 |---|---|---|
 | verdict | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 28 checks and the hold goal |
 | setup, func SS / hold, worst of both modes and all corners | +40.9 ps / +3.9 ps | +55.0 ps / +7.1 ps |
-| hold buffers (tree, global route, ECO) | 1,332 | 1,537 (1,180, 188, 169) |
+| instances added by hold repair, net of removals (tree, global route, ECO) | 1,332 | 1,537 (1,180, 188, 169) |
 | SLVT share | 12.0% | 11.6% |
 | instances, of them spares | 93,748 | 95,011, 1,008 |
 | cell area, placed | 17,165 µm² | 17,290 µm² |
@@ -160,8 +183,8 @@ each with a design review row (R39 to R43).
 | chunk time | 6,224 cycles | 6,224 cycles |
 
 The final DEF and GDS of run 8 have the SHA-256 in `runs/signoff_08.sha256`. A
-build of the same commit gave the same two files, byte for byte, and release
-1.4 starts from them.
+build of the same commit gave the same two files, byte for byte, as did sign-off
+run 9's build of `62a3f04`, and release 1.4 starts from them.
 
 Run 8 took 97 minutes of sign-off after a 27-minute build. Run 7, on route_08,
 failed only the new hold goal, by 0.033 ps (run record signoff_07). Commits
@@ -259,6 +282,7 @@ committed.
 | `make clock_classes`, `make clock_report` | hold repair and near setup misses by path class, and core_clk insertion, skew and hold buffers per stage of the routed block |
 | `make macro_bound`, `make check_scan_enable` | SRAM paths re-timed with the macro's view scaled to SS and FF, and `scan_en` timed to every SE pin at every corner |
 | `make power_feed`, `make check_power_feed`, `make -j4 feed_study` | the feed points of the sign-off's IR check from the final DEF, the check that they match the layout, and the IR check for each feed of run feed_01 |
+| `make grade`, `make grade_flow` | the final layout and its placement timed at another core period (`GRADE_PERIOD`, 625 ps by default) with failing endpoints by unit and register, and the flow run again at that period in `build/cavern_mts/grade_625` |
 | `make unit-counts`, `make cell_classes`, `make readme_picture` | the cell count by unit for the plan, cells by class at synthesis, placement and the end, and the picture above |
 
 `make ci` runs three groups side by side: the sign-off command's lock, design,
