@@ -146,9 +146,9 @@ class, its cost in cycles and instances, and the order to try them.
 
 Release 1.3 is the block as sign-off run 8 judged it: the RTL of release 1.2 and
 the flow of commit `022991f`, on the outline, pins, budgets and supply feed of
-release 1.1. A chip integration team read release 1.2 for a top level that times
-its eight slices flat and changes them in metal, and five items came out of it,
-each with a design review row (R39 to R43).
+release 1.1. It adds five items that a top level needs when it times its eight
+slices flat and changes them in metal, each with a design review row (R39 to
+R43).
 
 - Hold for flat top-level timing (R39). The stages after routing now judge hold
   as sign-off does: OpenROAD extracts the block, the SPEF is read for each corner
