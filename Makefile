@@ -5,8 +5,8 @@ SHELL := /bin/bash
 # Sources whose content did not change keep their old dates
 KEEP_DATES := $(shell python3 flow/keep_dates.py)
 
-SIGNOFF_CONFIG := signoff/cavern_mts.toml
-ECO_SIGNOFF_CONFIG := signoff/cavern_mts_eco.toml
+SIGNOFF_CONFIG := signoff/cavern_mts_1600.toml
+export SIGNOFF_CONFIG
 # For example --record, to write the run's figures to runs/signoff.csv
 SIGNOFF_FLAGS ?=
 
@@ -14,13 +14,14 @@ include flow/flow.mk
 include flow/layout.mk
 include flow/route.mk
 include flow/grade.mk
+# The bench runs at the 1.60 GHz grade's core period
+BENCH_PERIOD := 0.625
 include tb/bench.mk
 include tools/sim.mk
 include tb/scan.mk
 include tools/equiv.mk
-include eco/eco.mk
-include tools/eco_synth.mk
-include tools/eco_layout.mk
+include flow/metal/metal.mk
+include tools/metal.mk
 
 .PHONY: all ci ci-signoff ci-model ci-flow signoff early checks
 
@@ -34,11 +35,11 @@ early: $(LAYOUT_DIR)/5_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/5_place.def
 
 # The landing checks, in three groups side by side: the sign-off command's
-# lock, design, testbench, coverage and mutant checks; the reference model, the
-# four-state check, the SRAM access counts and the function checks of the
-# release 1.4 copy; and the flow at full size through routing and the GDS,
-# with the own checks, equivalence of the last netlist and constraints and taps
-# on the placed design. The picture and the timing views are left to make.
+# lock, design, testbench, coverage and mutant checks; the reference model,
+# the four-state check and the bench with the SRAM access counts; and the flow
+# at full size through routing and the GDS, with the own checks, equivalence
+# of the last netlist and constraints and taps on the placed design. The
+# picture and the timing views are left to make.
 ci:
 	$(MAKE) -j3 --output-sync=target ci-signoff ci-model ci-flow
 
@@ -46,21 +47,25 @@ ci-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
 
 ci-model:
-	$(MAKE) model xcheck access_count
-	$(MAKE) eco-function
+	$(MAKE) model xcheck bench
 
 ci-flow:
 	$(MAKE) checks check_layers check_abstract check_layer_restriction
 	$(MAKE) check_final check_scan_enable check_power_feed check_spares
 	$(MAKE) layout-equiv LAYOUT_EQUIV_NETLIST=$(HANDOFF_DIR)/$(DESIGN).v
 	$(MAKE) early
-	$(MAKE) eco-checks
 
-# Full rebuild, the own checks and sign-off of release 1.3's layout, then
-# release 1.4's metal change on it and the sign-off of the change
+# The reset and crossing runs again at the 1.40 GHz grade's period, which the
+# same layout serves, with the same bench binary
+BENCH_1400_RUNS := $(filter test=registers test=reset% test=busy_dropped,$(BENCH_RUNS))
+
+.PHONY: bench_1400
+bench: bench_1400
+bench_1400: $(BENCH_BINARY) $(ACCESS_BINARY)
+	$(MAKE) --no-print-directory -f tb/bench.mk bench BENCH_PERIOD=0.714 BENCH_DIR=$(BENCH_DIR)/period_0.714 \
+	  BENCH_BINARY=$(BENCH_BINARY) ACCESS_DIR=$(ACCESS_DIR) BENCH_RUNS="$(BENCH_1400_RUNS)"
+
+# Full rebuild, the own checks and the sign-off of the layout
 signoff: all
 	$(MAKE) check_final check_scan_enable check_power_feed check_spares xcheck model bench
-	$(MAKE) eco-function eco-synth
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
-	$(MAKE) eco-checks
-	signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)

@@ -18,7 +18,7 @@ Ports
      - in
      - 1
      -
-     - core clock, 1.40 GHz
+     - core clock, up to 1.60 GHz
    * - ``core_rst_n``
      - in
      - 1
@@ -155,7 +155,7 @@ An illegal beat (including ``32'h0000_FFFF`` without ``tlast`` and ``tkeep`` all
 
 A chunk holds at most 2,048 records. Because every beat but the last carries two records, the count reaches 2,048 exactly at the end of a beat. If that beat has no ``tlast`` the chunk ends there anyway, error bit ``LENGTH`` is set, and the next beat starts a new chunk. A null closing beat straight after it is therefore a chunk of its own with no records, which produces no rows and sets no further error bit.
 
-These rules are those of release 1.4, which added the null closing beat as a metal-only change. In release 1.3 a beat with ``tkeep`` all zero was illegal with ``tlast`` too. It set ``TKEEP`` and still ended the chunk.
+The null closing beat is the block's rule from release 1.4 on. Release 1.4 added it to release 1.3's layout as a metal-only change, and release 1.5 builds it from the sources. In release 1.3 a beat with ``tkeep`` all zero was illegal with ``tlast`` too. It set ``TKEEP`` and still ended the chunk.
 
 ``tready`` is driven from a register. It is low while the core is in reset, after a core reset until a configuration has landed, and while the block has no room. It may fall in any cycle. The source may hold ``tvalid`` low for any number of cycles.
 

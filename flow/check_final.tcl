@@ -2,7 +2,6 @@
 # pin on its net, every signal net routed, and no router marker or negative
 # slack that the pending list does not name
 set layout_dir $::env(LAYOUT_DIR)
-set pending_file [file join [file dirname [info script]] .. signoff pending]
 set failures 0
 
 proc fail {message} {
@@ -11,21 +10,48 @@ proc fail {message} {
   incr failures
 }
 
-proc pending {key} {
-  global pending_file
-  if {![file exists $pending_file]} {
-    return 0
+# Open items
+# The pending keys are NAME:CHECK or NAME:CHECK:ITEM, with NAME the sign-off
+# configuration's file name, so a listed miss of this configuration lets the
+# layout land and reach its sign-off run.
+if {![info exists ::env(SIGNOFF_CONFIG)]} {
+  puts "check_final: FAIL SIGNOFF_CONFIG is not set"
+  exit 1
+}
+set config_name [file rootname [file tail $::env(SIGNOFF_CONFIG)]]
+set root [file normalize [file join [file dirname [info script]] ..]]
+set pending_files {}
+foreach candidate {tb/pending signoff/pending} {
+  if {[file exists $root/$candidate]} {
+    lappend pending_files $root/$candidate
   }
-  set handle [open $pending_file]
-  set text [read $handle]
+}
+if {[llength $pending_files] > 1} {
+  fail "two lists of open items: $pending_files"
+}
+set pending_keys {}
+foreach file $pending_files {
+  set handle [open $file]
+  foreach line [split [read $handle] "\n"] {
+    if {[string trim $line] ne "" && ![string match "#*" [string trim $line]]} {
+      lappend pending_keys [lindex [split [string trim $line]] 0]
+    }
+  }
   close $handle
-  foreach line [split $text "\n"] {
-    if {[lindex $line 0] eq $key} {
+}
+
+proc pending {check} {
+  foreach key $::pending_keys {
+    set parts [split $key :]
+    set name [lindex $parts 0]
+    set listed [expr {[llength $parts] > 1 ? [lindex $parts 1] : "*"}]
+    if {[string match $name $::config_name] && [string match $listed $check]} {
       return 1
     }
   }
   return 0
 }
+puts "check_final: configuration $config_name, [llength $pending_keys] pending rows"
 
 read_db $layout_dir/9_final.odb
 set block [ord::get_db_block]
@@ -99,13 +125,13 @@ set seen_slack 0
 foreach line [split $summary "\n"] {
   if {[regexp {^design rule markers\s+(\d+)} $line -> count]} {
     set seen_markers 1
-    if {$count > 0 && ![pending cavern_mts:routing]} {
+    if {$count > 0 && ![pending routing]} {
       fail "$count design rule markers of the router's checker"
     }
   }
   if {[regexp {^(\w+)\s+(setup|hold)\s+WNS\s+(-?[0-9.]+) ps} $line -> corner kind wns]} {
     incr seen_slack
-    if {$wns < 0 && ![pending cavern_mts:slack]} {
+    if {$wns < 0 && ![pending slack]} {
       fail "$kind slack $wns ps at the $corner corner"
     }
   }

@@ -1,6 +1,6 @@
-# Metal-only change of release 1.4 on release 1.3's finished block
+# Metal-only change on a finished block: connections from the change's lists
 set previous_stage 9_final
-source [file join [file dirname [info script]] .. flow setup.tcl]
+source [file join [file dirname [info script]] .. setup.tcl]
 
 set eco_dir [file normalize $::env(ECO_LAYOUT_DIR)]
 file mkdir $eco_dir

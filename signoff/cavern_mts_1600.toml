@@ -1,4 +1,4 @@
-include = ["signoff/cavern_mts.limits.toml", "$feed"]
+include = ["signoff/cavern_mts_1600.limits.toml", "$feed"]
 design = "design.json"
 patience = 3
 

@@ -1,5 +1,5 @@
 # Routing of the ECO's nets, with the wiring of every other net held
-source [file join [file dirname [info script]] .. flow config.tcl]
+source [file join [file dirname [info script]] .. config.tcl]
 
 read_lef $tech_lef
 foreach flavor $vt_flavors {

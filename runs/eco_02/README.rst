@@ -3,35 +3,18 @@ Release 1.4: null closing beat
 
 Release 1.4 lets a trace source close a chunk with a null closing beat, a beat with ``tkeep`` all zero and ``tlast`` high, once it learns after its last records have gone out that the chunk has ended. Such a beat carries no record, ends the chunk and sets no error bit. With ``tlast`` low a zero ``tkeep`` stays illegal and sets ``TKEEP``. The rule is given in Cavern-MTS interface, section Trace input, which also says what release 1.3 did.
 
-The change is made on the final layout of release 1.3, in metal only and from its spare cells. The sources of release 1.3 stay as they are, so that make still rebuilds that layout. This folder holds the change to the function as a patch, which make applies to a copy in ``build/eco/src``, the design description of that copy, and the metal change with the scripts that make it. Its sign-off configuration, with the frozen table, is ``signoff/cavern_mts_eco.toml``.
-
-Contents
---------
+The change was made on the final layout of release 1.3, in metal only and from its spare cells, by run eco_02 and signed off by sign-off run 10. Until release 1.5 the function change was kept in ``eco/`` as patches that make applied to a copy of the sources, so that make still rebuilt release 1.3. Release 1.5 holds the change in the sources, and commit ``62a3f04`` builds both releases as they were signed off. This folder keeps the change's own connection lists and their generator. The stages that made the change are the flow's metal-only change (``flow/metal``).
 
 .. list-table::
    :header-rows: 1
    :widths: 35 65
 
    * - file
-     - change
-   * - ``rtl.patch``
-     - ``mts_trace_in`` leaves a null closing beat out of the ``TKEEP`` error term
-   * - ``model.patch``
-     - the reference model takes a null closing beat as legal, and its case files get a ``null`` item
-   * - ``tb.patch``
-     - the testbench's beat rule, the new cases in its runs, a ``+case_dir`` plusarg for the case files, and its README
-   * - ``files/tests/cases/``
-     - the case files ``null``, ``null_odd`` and ``null_upper``, with rows written by the patched model and checked by hand against the interface
-   * - ``design.json``
-     - the design description of the copy, with the bench's plusargs and the case files of the copy
-   * - ``eco.mk``
-     - the make rules below
+     - holds
    * - ``spares_used.txt``, ``rewired.txt``
-     - the metal change: each spare pin and each pin of the block's own cells that it connects, with its net
+     - each spare pin and each pin of the block's own cells that the change connects, with its net
    * - ``spares_plan.py``
      - writes ``spares_used.txt`` from release 1.3's netlist, and fails if a net that the plan reads has another driver
-   * - ``change.tcl``, ``route_held.tcl``, ``splice_routes.py``, ``load.tcl``, ``finish.tcl``
-     - the ECO script on the rebuilt database: connections, routing of the changed nets with every other net held, the splice into the DEF, and the finished database with its netlist, parasitics and reports
 
 RTL change
 ----------
@@ -62,36 +45,6 @@ The netlist of release 1.3 has no net for the zero test of ``tkeep``'s lower hal
 It takes 24 spare gates from six groups: the four groups next to the entry flops (x0y7, x0y8, x0y9 and x1y8) make the eight four-bit tests, each group once with its ``AND4`` and once with its ``NAND2``, ``AOI22`` and ``NOR2``, and x1y9, next to ``err_tkeep``, and x1y7 make the rest. The pointer and its complement are taken from a spare inverter and buffer next to ``accepted_ptr``, and the decode's four terms from the ``OR4`` of the group next to their drivers. A first trial that tied the pointer's own inverter and the decode's ``OR5`` output straight to the group by ``err_tkeep`` cost an existing path from ``accepted_ptr`` to ``port_count`` 52 ps of setup (+2.5 ps left). Each group holds one ``AND4``, so a 32-input zero test needs four groups more than the ten-gate change that the spare grid was sized for. No cell is added, removed, resized or moved, and the spare flops stay free.
 
 Every net whose pins change (73 on release 1.3's layout, 32 of them the entries' ``QN``) is routed again, in a scratch session from the DEF in which every other net becomes a special net with its wires as special shapes, so that the router can only route around them. The new wiring of the changed nets is then spliced into the DEF of the change, and every other line of that DEF stays as release 1.3 has it.
-
-Make targets
-------------
-
-.. list-table::
-   :header-rows: 1
-   :widths: 25 75
-
-   * - target
-     - what it does
-   * - ``eco-src``
-     - copies ``rtl``, ``model``, ``tb`` and ``tests`` to ``build/eco/src``, applies every patch here without fuzz, and adds ``files/``; a patch that does not apply cleanly stops the build
-   * - ``eco-bench``
-     - ``make bench`` of the copy's own ``tb/bench.mk``, logs in ``build/eco/bench``
-   * - ``eco-model``
-     - ``make model`` of the copy, every case file against its rows
-   * - ``eco-xcheck``
-     - the four-state check on the copy's RTL
-   * - ``eco-synth``
-     - synthesis of the copy's RTL to ``build/eco/synth.v`` (rules in ``tools/``)
-   * - ``eco-function``
-     - the model, the four-state check and the bench on the copy, run by ``make ci`` and ``make signoff``
-   * - ``eco-base``
-     - checks that the rebuilt final DEF and GDS of release 1.3 have the SHA-256 of its sign-off record (``runs/signoff_08.sha256``); nothing of the change is built otherwise
-   * - ``eco-layout``
-     - the ECO script on the rebuilt database, to ``build/eco/final.def`` and ``build/eco/final.gds`` (layout rules in ``tools/``)
-   * - ``eco-checks``
-     - the hand-off of the change (its own netlist, SPEF and timing views, release 1.3's abstract and constraints), ``spares_used.txt`` against the plan on release 1.3's netlist, the spare check with this list, and ``make handoff_checks`` on the change's hand-off, run by ``make ci`` and ``make signoff``
-
-``eco-bench`` runs whatever ``bench`` means in the copy's make files, so a run added to ``make bench`` also runs on the copy. A bench rule kept in another make file is added to ``ECO_BENCH_MAKEFILES``, and a target that ``bench`` does not reach to ``ECO_BENCH_TARGETS``.
 
 Expected results that change
 ----------------------------

@@ -1,16 +1,16 @@
-# Finished block of release 1.4: database, netlist, parasitics and reports
+# Finished block of a metal-only change: database, netlist, parasitics and reports
 set previous_stage spliced
-source [file join [file dirname [info script]] .. flow setup.tcl]
-source [file join [file dirname [info script]] .. flow corners.tcl]
+source [file join [file dirname [info script]] .. setup.tcl]
+source [file join [file dirname [info script]] .. corners.tcl]
 read_constraints_with_tree
 
-set handoff_dir [file normalize [setting HANDOFF_DIR $root/build/eco/handoff]]
-set final_def [file normalize [setting FINAL_DEF $root/build/eco/final.def]]
+set handoff_dir [file normalize [setting HANDOFF_DIR $root/build/metal/handoff]]
+set final_def [file normalize [setting FINAL_DEF $root/build/metal/final.def]]
 file mkdir $handoff_dir
 
 # Final database
 # The change adds no cell and moves no pin, so fill, abstract and the mode
-# constraints stay those of release 1.3, which make copies.
+# constraints stay those of the base layout, which make copies.
 global_connect
 write_db $layout_dir/9_final.odb
 write_def $layout_dir/9_final.def

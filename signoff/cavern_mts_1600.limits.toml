@@ -1,4 +1,6 @@
-# Cavern-MTS limits, from the block implementation specification
+# Cavern-MTS limits for the 1.60 GHz speed grade, from the block implementation
+# specification with the core clock raised for a 6.4 Gb/s HBM3 channel; every
+# other limit as in the 1.40 GHz grade
 kind = "block"
 kit = "asap7"
 cells = 170000                 # ceiling: twice the planned 85,000 instances
@@ -17,7 +19,7 @@ top_supply_layer = "M7"
 [[timing.clock]]
 name = "core_clk"
 modes = ["func"]
-period_ns = 0.714              # 1.40 GHz
+period_ns = 0.625              # 1.60 GHz: one 256-bit word a cycle at 6.4 Gb/s
 uncertainty_ns = [0.008, 0.021]
 
 [[timing.clock]]

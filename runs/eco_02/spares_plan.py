@@ -3,7 +3,7 @@
 
 usage: spares_plan.py NETLIST OUT
 
-The change is planned by hand (eco/README.rst, section Metal change); this
+The change is planned by hand (Release 1.4: null closing beat, section Metal change); this
 script only looks up the nets that it reads in release 1.3's final netlist,
 so that the list names them exactly. It fails when a register or a driver
 that the plan relies on is missing or is another cell.
@@ -69,7 +69,7 @@ def main(argv):
               for entry in (0, 1) for bit in range(16)}
 
         out = ["# Spare pins that the metal change of release 1.4 connects: instance, pin and net.",
-               "# Written by eco/spares_plan.py from release 1.3's final netlist. Nets named eco_*",
+               "# Written by runs/eco_02/spares_plan.py from release 1.3's final netlist. Nets named eco_*",
                "# are new. Every other spare pin stays on its group's tie."]
         for group, entry, first in FOUR_BIT_GROUPS:
             bits = list(range(first, first + 8))

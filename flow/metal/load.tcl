@@ -1,5 +1,5 @@
 # The spliced DEF of the metal change, as a database for the finishing step
-source [file join [file dirname [info script]] .. flow config.tcl]
+source [file join [file dirname [info script]] .. config.tcl]
 
 read_lef $tech_lef
 foreach flavor $vt_flavors {
