@@ -62,6 +62,7 @@ BENCH_1400_RUNS := $(filter test=registers test=reset% test=busy_dropped,$(BENCH
 .PHONY: bench_1400
 bench: bench_1400
 bench_1400: $(BENCH_BINARY) $(ACCESS_BINARY)
+	mkdir -p $(BENCH_DIR)/period_0.714
 	$(MAKE) --no-print-directory -f tb/bench.mk bench BENCH_PERIOD=0.714 BENCH_DIR=$(BENCH_DIR)/period_0.714 \
 	  BENCH_BINARY=$(BENCH_BINARY) ACCESS_DIR=$(ACCESS_DIR) BENCH_RUNS="$(BENCH_1400_RUNS)"
 

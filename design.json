@@ -24,8 +24,8 @@
   "clocks": [
     {
       "port": "core_clk",
-      "period_ns": 0.714,
-      "target_ns": 0.714
+      "period_ns": 0.625,
+      "target_ns": 0.625
     },
     {
       "port": "fabric_clk",

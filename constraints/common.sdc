@@ -61,7 +61,7 @@ set_output_delay {*}$fabric_edge -min 0 [get_ports {scan_out[15]}]
 # Reset pins
 # core_rst_n is asynchronous and reaches only u_core_reset_sync. The bound keeps
 # its first stage within one core cycle of the pin.
-set_max_delay 714 -ignore_clock_latency -from [get_ports core_rst_n]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports core_rst_n]
 # Hold against an asynchronous pin has no meaning, and the synchronizer covers it.
 set_false_path -hold -from [get_ports core_rst_n]
 # fabric_rst_n is asynchronous and reaches only u_fabric_reset_sync. The bound
@@ -74,10 +74,10 @@ set_false_path -hold -from [get_ports fabric_rst_n]
 # Every crossing lands in u_cdc, on a synchronizer's first stage or on a
 # held-data register that is read only after its handshake has passed two
 # synchronizer stages. One core cycle bounds the wire either way.
-set_max_delay 714 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fabric_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fabric_clk]
 # Hold between asynchronous clocks has no meaning, and the handshakes cover it.
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fabric_clk]
 # Configuration and request bits from the register side, bounded like the other direction.
-set_max_delay 714 -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_clocks core_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_clocks core_clk]
 # Hold between asynchronous clocks has no meaning, and the handshakes cover it.
 set_false_path -hold -from [get_clocks fabric_clk] -to [get_clocks core_clk]

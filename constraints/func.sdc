@@ -1,7 +1,8 @@
 # cavern_mts functional mode (ps, fF)
 
 # Clocks
-create_clock -name core_clk -period 714 [get_ports core_clk]
+source [file join [file dirname [info script]] core_period.sdc]
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 set_clock_uncertainty -setup 21 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
 

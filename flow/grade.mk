@@ -1,6 +1,6 @@
 # Speed grade study: the layout timed at another core clock period
 
-GRADE_PERIOD  ?= 625
+GRADE_PERIOD  ?= 714
 GRADE_DIR     ?= $(BUILD_DIR)/grade_$(GRADE_PERIOD)
 GRADE_SDC     := $(GRADE_DIR)/sdc/func.sdc
 GRADE_LAYOUT  := $(GRADE_DIR)/layout

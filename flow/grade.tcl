@@ -12,8 +12,9 @@ file mkdir $grade_dir
 # place of the functional SDC.
 set previous_stage $stage
 source [file join [file dirname [info script]] setup.tcl]
-if {![string match "*-period $period *" [exec grep -h "create_clock -name core_clk" $sdc_file]]} {
-  error "grade: $sdc_file does not clock core_clk at $period ps"
+set period_file [file join [file dirname $sdc_file] core_period.sdc]
+if {[exec grep -c "^set core_period $period\$" $period_file] != 1} {
+  error "grade: $period_file does not set the core period to $period ps"
 }
 
 # The setup uncertainty of core_clk, for the clock variation that a path sees
