@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Spare cells of the finished layout, by group, against placement and the list of used spares
 
-Usage: check_spares.py CONFIG PLACED_DEF FINAL_DEF USED_LIST --lef CELL_LEF [--report FILE]
+Usage: check_spares.py CONFIG PLACED_DEF FINAL_DEF USED_LIST --spares LIST --lef CELL_LEF [--report FILE]
 """
 import argparse
 import re
@@ -25,7 +25,7 @@ foreach {cell master value} $spare_cells {
 ROW_HEIGHT = 270
 COMPONENT = re.compile(r"^- (\S+) (\S+) .*\+ (PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\S+) ;$")
 PIN = re.compile(r"\( (\S+) (\S+) \)")
-NAME = re.compile(r"^spare_(x\d+y\d+)_(\w+)$")
+DIRECTION = re.compile(r"\+ DIRECTION (\w+)")
 
 
 def settings(config):
@@ -51,47 +51,48 @@ def dbu(value):
     return round(float(value) * 1000)
 
 
-def read_lef(path, masters):
-    """Size and signal pins (name to direction and use) of the given masters"""
+def read_lef(paths, masters):
+    """Size and pins (name to direction and use) of every master, which must include the given ones"""
     cells = {}
     macro = pin = None
-    with open(path) as text:
-        for line in text:
-            words = line.split()
-            if not words:
-                continue
-            if words[0] == "MACRO":
-                macro = words[1] if words[1] in masters else None
-                if macro:
-                    cells[macro] = {"size": None, "pins": {}}
-            elif macro and words[0] == "SIZE":
-                cells[macro]["size"] = (dbu(words[1]), dbu(words[3]))
-            elif macro and words[0] == "PIN":
-                pin = words[1]
-                cells[macro]["pins"][pin] = {"direction": None, "use": "SIGNAL"}
-            elif macro and pin and words[0] == "DIRECTION":
-                cells[macro]["pins"][pin]["direction"] = words[1]
-            elif macro and pin and words[0] == "USE":
-                cells[macro]["pins"][pin]["use"] = words[1]
-            elif macro and words[0] == "END" and len(words) > 1:
-                if words[1] == pin:
-                    pin = None
-                elif words[1] == macro:
-                    macro = None
+    path = " and ".join(paths)
+    for line in (line for name in paths for line in open(name)):
+        words = line.split()
+        if not words:
+            continue
+        if words[0] == "MACRO":
+            macro = words[1]
+            cells[macro] = {"size": None, "pins": {}}
+        elif macro and words[0] == "SIZE":
+            cells[macro]["size"] = (dbu(words[1]), dbu(words[3]))
+        elif macro and words[0] == "PIN":
+            pin = words[1]
+            cells[macro]["pins"][pin] = {"direction": None, "use": "SIGNAL"}
+        elif macro and pin and words[0] == "DIRECTION":
+            cells[macro]["pins"][pin]["direction"] = words[1]
+        elif macro and pin and words[0] == "USE":
+            cells[macro]["pins"][pin]["use"] = words[1]
+        elif macro and words[0] == "END" and len(words) > 1:
+            if words[1] == pin:
+                pin = None
+            elif words[1] == macro:
+                macro = None
     for master in masters:
         if master not in cells or cells[master]["size"] is None:
             raise SystemExit(f"check_spares: FAIL, {path} has no {master}")
+    for master in cells:
         for name, pin in cells[master]["pins"].items():
             if pin["direction"] is None:
                 raise SystemExit(f"check_spares: FAIL, {master} pin {name} has no direction in {path}")
     return cells
 
 
-def read_def(path, macro_master):
-    """Die area, spare and macro components, and the nets that reach a spare"""
-    layout = {"die": None, "components": {}, "macros": [], "nets": {}, "pins": {}}
+def read_def(path, macro_master, spares, connectivity):
+    """Die area, spare and macro components and, with connectivity, every net, master and port direction"""
+    layout = {"die": None, "components": {}, "macros": [], "nets": {}, "pins": {}, "masters": {}, "ports": {}}
     section = None
     record = None
+    port = None
 
     def close(record):
         if record is None:
@@ -99,11 +100,9 @@ def read_def(path, macro_master):
         name, text = record
         pins = PIN.findall(text.split(" + ")[0])
         use = re.search(r"\+ USE (\w+)", text)
-        if name.startswith("spare_") or any(inst.startswith("spare_") for inst, _ in pins):
-            layout["nets"][name] = {"pins": pins, "use": use.group(1) if use else "SIGNAL"}
-            for inst, pin in pins:
-                if inst.startswith("spare_"):
-                    layout["pins"][(inst, pin)] = name
+        layout["nets"][name] = {"pins": pins, "use": use.group(1) if use else "SIGNAL"}
+        for inst, pin in pins:
+            layout["pins"][(inst, pin)] = name
 
     with open(path) as text:
         for number, line in enumerate(text, 1):
@@ -114,7 +113,9 @@ def read_def(path, macro_master):
                     layout["die"] = values[:4]
                 elif line.startswith("COMPONENTS "):
                     section = "components"
-                elif line.startswith("NETS "):
+                elif line.startswith("PINS ") and connectivity:
+                    section = "ports"
+                elif line.startswith("NETS ") and connectivity:
                     section = "nets"
                 continue
             if section == "components":
@@ -124,7 +125,9 @@ def read_def(path, macro_master):
                 words = line.split()
                 if len(words) < 3 or words[0] != "-":
                     continue
-                if not (words[1].startswith("spare_") or words[2] == macro_master):
+                if connectivity:
+                    layout["masters"][words[1]] = words[2]
+                if not (words[1] in spares or words[2] == macro_master):
                     continue
                 match = COMPONENT.match(line)
                 if not match:
@@ -135,6 +138,15 @@ def read_def(path, macro_master):
                 else:
                     layout["components"][name] = {"master": master, "status": status,
                                                   "x": int(x), "y": int(y), "orient": orient}
+            elif section == "ports":
+                if line.startswith("END PINS"):
+                    section = None
+                    continue
+                if line.startswith("- "):
+                    port = line.split()[1]
+                direction = DIRECTION.search(line)
+                if direction and port:
+                    layout["ports"][port] = direction.group(1)
             elif section == "nets":
                 if line.startswith("END NETS"):
                     close(record)
@@ -186,7 +198,29 @@ def anchors(found, macros, macro_size):
     return groups
 
 
-def read_used(path):
+def read_list(path):
+    """Spare instances that placement made: name to group, cell and master"""
+    spares = {}
+    try:
+        with open(path) as text:
+            lines = text.readlines()
+    except (OSError, UnicodeDecodeError) as error:
+        raise SystemExit(f"check_spares: FAIL, cannot read the spare list {path}: {error}")
+    for number, line in enumerate(lines, 1):
+        words = line.split("#")[0].split()
+        if not words:
+            continue
+        if len(words) != 4:
+            raise SystemExit(f"check_spares: FAIL, unread line {path}:{number}: {line.strip()}")
+        if words[0] in spares:
+            raise SystemExit(f"check_spares: FAIL, {path}:{number} lists {words[0]} again")
+        spares[words[0]] = tuple(words[1:])
+    if not spares:
+        raise SystemExit(f"check_spares: FAIL, {path} lists no spares")
+    return spares
+
+
+def read_used(path, spares):
     """Connections that committed changes made to spares: instance, pin and net"""
     used = {}
     with open(path) as text:
@@ -194,10 +228,59 @@ def read_used(path):
             words = line.split("#")[0].split()
             if not words:
                 continue
-            if len(words) != 3 or not NAME.match(words[0]):
-                raise SystemExit(f"check_spares: FAIL, unread line {path}:{number}: {line.strip()}")
+            if len(words) != 3 or words[0] not in spares:
+                raise SystemExit(f"check_spares: FAIL, unread line or unlisted spare {path}:{number}: {line.strip()}")
             used[(words[0], words[1])] = words[2]
     return used
+
+
+def trace_clock(layout, cells, inst, pin):
+    """Drivers from a clock pin back to a top-level port, and what stops the trace short of core_clk"""
+    path = []
+    inverters = 0
+    while len(path) < 64:
+        net = layout["pins"].get((inst, pin))
+        if net is None:
+            return path, f"{inst} {pin} is on no net"
+
+        # The LEF holds only some of the design's masters. A pin of another
+        # master is taken as a load once the net has a driver in the LEF, and
+        # a net with no such driver fails.
+        drivers = []
+        unknown = []
+        for other, term in layout["nets"][net]["pins"]:
+            if other == "PIN":
+                if layout["ports"].get(term) in ("INPUT", "INOUT"):
+                    drivers.append((other, term, None))
+                continue
+            master = layout["masters"].get(other)
+            if master not in cells:
+                unknown.append(f"{other} ({master})")
+            elif cells[master]["pins"].get(term, {}).get("direction") in ("OUTPUT", "INOUT"):
+                drivers.append((other, term, master))
+        if not drivers and unknown:
+            return path, f"{net} has no driver of a master in the LEF, which lacks {', '.join(unknown[:3])}"
+        if len(drivers) != 1:
+            return path, f"{net} has {len(drivers)} drivers"
+
+        other, term, master = drivers[0]
+        path.append((net, term if other == "PIN" else other, master))
+        if other == "PIN":
+            if term != "core_clk":
+                return path, f"its clock comes from the port {term}, not core_clk"
+            if inverters % 2:
+                return path, f"core_clk arrives inverted, through {inverters} inverters"
+            return path, None
+        inputs = [name for name, spec in cells[master]["pins"].items()
+                  if spec["direction"] == "INPUT" and spec["use"] not in ("POWER", "GROUND")]
+        if any(cells[master]["pins"][name]["use"] == "CLOCK" for name in inputs):
+            return path, f"its clock comes through the clock gate {other} ({master}), off the ungated core_clk tree"
+        if len(inputs) != 1:
+            return path, f"{net} is driven by {other} ({master}), which is no clock buffer or inverter"
+        if master.startswith("INV"):
+            inverters += 1
+        inst, pin = other, inputs[0]
+    return path, f"no top-level port within {len(path)} stages"
 
 
 def main():
@@ -206,7 +289,8 @@ def main():
     parser.add_argument("placed_def")
     parser.add_argument("final_def")
     parser.add_argument("used_list")
-    parser.add_argument("--lef", required=True)
+    parser.add_argument("--spares", required=True)
+    parser.add_argument("--lef", required=True, action="append")
     parser.add_argument("--report")
     arguments = parser.parse_args()
 
@@ -214,11 +298,12 @@ def main():
     mix = {cell: (master, value) for cell, master, value in found["ties"] + found["cells"]}
     tie_cells = {cell for cell, _, _ in found["ties"]}
     macro_master = found["macro"][0]
+    spares = read_list(arguments.spares)
     cells = read_lef(arguments.lef, {master for master, _ in mix.values()})
     macro_size = (dbu(found["macro"][2]), dbu(found["macro"][3]))
-    placed = read_def(arguments.placed_def, macro_master)
-    final = read_def(arguments.final_def, macro_master)
-    used = read_used(arguments.used_list)
+    placed = read_def(arguments.placed_def, macro_master, spares, False)
+    final = read_def(arguments.final_def, macro_master, spares, True)
+    used = read_used(arguments.used_list, spares)
     groups = anchors(found, final["macros"], macro_size)
 
     failures = []
@@ -227,11 +312,19 @@ def main():
     def fail(text):
         failures.append(text)
 
-    # Spares that no group of the grid owns
-    for name in sorted(set(placed["components"]) | set(final["components"])):
-        match = NAME.match(name)
-        if not match or match.group(1) not in groups or match.group(2) not in mix:
-            fail(f"{name} belongs to no group of the grid")
+    # Listed spares against the grid and the cell mix
+    members = {}
+    for name, (group, cell, master) in spares.items():
+        if group not in groups:
+            fail(f"{name} is listed in {group}, which is no group of the grid")
+        elif cell not in mix:
+            fail(f"{name} is listed as {cell}, which the cell mix lacks")
+        elif master != mix[cell][0]:
+            fail(f"{name} is listed as a {master}, where {cell} is a {mix[cell][0]}")
+        elif (group, cell) in members:
+            fail(f"{name} is listed as the {cell} of {group}, as is {members[(group, cell)]}")
+        else:
+            members[(group, cell)] = name
 
     listed = set()
     total = 0
@@ -242,8 +335,24 @@ def main():
         group_used = 0
         cell_lines = []
         group_failures = len(failures)
+        own = {name for (owner, _), name in members.items() if owner == group}
+
+        # Tie nets, by the output of each tie cell
+        tie_nets = {}
+        for cell in tie_cells:
+            name = members.get((group, cell))
+            master, value = mix[cell]
+            outputs = [pin for pin, spec in cells[master]["pins"].items() if spec["direction"] == "OUTPUT"]
+            tie_nets[value] = final["pins"].get((name, outputs[0])) if name and outputs else None
+        if tie_nets.get("high") and tie_nets.get("high") == tie_nets.get("low"):
+            fail(f"the ties of {group} drive one net, {tie_nets['high']}")
+
         for cell, (master, value) in mix.items():
-            name = f"spare_{group}_{cell}"
+            name = members.get((group, cell))
+            if name is None:
+                fail(f"{group} has no {cell} in {arguments.spares}")
+                cell_lines.append(f"  {cell:28s} not listed")
+                continue
             where = final["components"].get(name)
             before = placed["components"].get(name)
             if where is None:
@@ -267,6 +376,7 @@ def main():
 
             # Connections
             states = []
+            clock_lines = []
             for pin, spec in cells[master]["pins"].items():
                 if spec["use"] in ("POWER", "GROUND"):
                     continue
@@ -278,27 +388,30 @@ def main():
                         fail(f"{name} {pin} is on {net or 'no net'}, the list of used spares names {used[(name, pin)]}")
                     states.append(f"{pin} used on {net}")
                     continue
-                if spec["direction"] == "INPUT" and pin == "CLK":
-                    if net is None or (final["nets"][net]["use"] != "CLOCK"
-                                       and ("PIN", "core_clk") not in final["nets"][net]["pins"]):
-                        fail(f"{name} {pin} is on {net or 'no net'}, not on a clock net")
+                if spec["direction"] == "INPUT" and spec["use"] == "CLOCK":
+                    path, problem = trace_clock(final, cells, name, pin)
+                    if problem:
+                        fail(f"{name} {pin}: {problem}")
+                    chain = " < ".join(f"{driver} ({kind or 'port'})" for _, driver, kind in path)
+                    clock_lines.append(f"  {'':28s} {pin} < {chain}")
                 elif spec["direction"] == "INPUT" or cell in tie_cells:
-                    if net != f"spare_{group}_{value}":
-                        fail(f"{name} {pin} is on {net or 'no net'}, not on the tie net spare_{group}_{value}")
+                    if net is None or net != tie_nets.get(value):
+                        fail(f"{name} {pin} is on {net or 'no net'}, not on the {value} tie net of {group}")
                 elif net is not None:
                     fail(f"{name} {pin} drives {net}, which no committed change names")
                     states.append(f"{pin} on {net}")
             state = "; ".join(states) if states else "tied"
             cell_lines.append(f"  {name:28s} {master:22s} ({where['x'] / 1000:8.3f}, {where['y'] / 1000:8.3f}) "
                          f"{where['orient']:2s} {state}")
+            cell_lines += clock_lines
 
         # Tie nets hold the group's own spares and listed pins alone
-        for value in ("high", "low"):
-            net = final["nets"].get(f"spare_{group}_{value}")
+        for value, tie_net in tie_nets.items():
+            net = final["nets"].get(tie_net)
             for inst, pin in net["pins"] if net else []:
-                if not inst.startswith(f"spare_{group}_") and used.get((inst, pin)) != f"spare_{group}_{value}":
-                    fail(f"spare_{group}_{value} reaches {inst} {pin}, which no committed change names")
-                elif not inst.startswith(f"spare_{group}_"):
+                if inst not in own and used.get((inst, pin)) != tie_net:
+                    fail(f"{tie_net} reaches {inst} {pin}, which no committed change names")
+                elif inst not in own:
                     listed.add((inst, pin))
         verdict = "ok" if len(failures) == group_failures else "FAIL"
         summary = (f"{group:7s} anchor ({anchor[0] / 1000:7.3f}, {anchor[1] / 1000:7.3f})  cells {present:2d} of "
@@ -323,7 +436,8 @@ def main():
     if failures or not groups:
         print(f"check_spares: FAIL ({len(failures)})")
         sys.exit(1)
-    print(f"check_spares: PASS, {len(groups)} groups as placed, tied and unused but for the list of used spares")
+    print(f"check_spares: PASS, {len(groups)} groups as placed, tied, clocked from core_clk "
+          f"and unused but for the list of used spares")
 
 
 if __name__ == "__main__":

@@ -108,13 +108,19 @@ $(FEED_DIR)/run_%.log: $(FEED_DIR)/feed_%.toml $(FINAL_DEF) $(SIGNOFF_CONFIG)
 
 # Spare cells of the finished layout against placement and the changes that use them
 SPARES_USED := flow/spares_used.txt
-SPARE_LEF   := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef
+SPARE_LIST  := $(LAYOUT_DIR)/5_place_spares.txt
+SPARE_LEF   := $(addprefix $(PLATFORM_DIR)/lef/asap7sc7p5t_28_,L_1x_220121a.lef SL_1x_220121a.lef)
 
 .PHONY: check_spares
-check_spares: $(FINAL_DEF) $(LAYOUT_DIR)/5_place.def $(SPARES_USED) flow/check_spares.py flow/config.tcl
+check_spares: $(FINAL_DEF) $(LAYOUT_DIR)/5_place.def $(SPARE_LIST) $(SPARES_USED) flow/check_spares.py flow/config.tcl
 	mkdir -p $(LAYOUT_DIR)/reports
 	python3 flow/check_spares.py flow/config.tcl $(LAYOUT_DIR)/5_place.def $(FINAL_DEF) $(SPARES_USED) \
-	  --lef $(SPARE_LEF) --report $(LAYOUT_DIR)/reports/spares.txt
+	  --spares $(SPARE_LIST) $(addprefix --lef ,$(SPARE_LEF)) --report $(LAYOUT_DIR)/reports/spares.txt
+
+# Placement writes the list with its database. A layout placed before the
+# list existed has none and must be placed again.
+$(SPARE_LIST): $(LAYOUT_DIR)/5_place.odb
+	@test -f $@ || { echo "check_spares: FAIL, placement wrote no $@"; exit 1; }
 
 # Cells by class, and what drives and reads each inverter, at synthesis, placement and the end
 CELL_CLASS_DIR := $(BUILD_DIR)/cell_classes

@@ -46,6 +46,7 @@ set half_height [expr {round($box_height * $dbu / 2)}]
 set site_step [expr {round($site_width * $dbu)}]
 set spare_groups 0
 set spare_instances 0
+set spare_list {}
 
 for {set column 0} {$origin_x + $column * $pitch_x < $die_width} {incr column} {
   for {set line 0} {$origin_y + $line * $pitch_y < $die_height} {incr line} {
@@ -85,6 +86,7 @@ for {set column 0} {$origin_x + $column * $pitch_x < $die_width} {incr column} {
         }
       }
       dict lappend members $value $inst
+      lappend spare_list [list [$inst getName] x${column}y$line $cell $master]
     }
 
     # The flop stays out of the scan chains. They were stitched before
@@ -105,6 +107,7 @@ for {set column 0} {$origin_x + $column * $pitch_x < $die_width} {incr column} {
         }
       }
       dict lappend members $value $inst
+      lappend spare_list [list [$inst getName] x${column}y$line $cell $master]
     }
 
     # Starting places, the cells on each tie in a row of their own
@@ -138,3 +141,11 @@ for {set column 0} {$origin_x + $column * $pitch_x < $die_width} {incr column} {
   }
 }
 puts "spares $spare_instances instances in $spare_groups groups"
+
+# Instance list for the spare check
+set handle [open $layout_dir/5_place_spares.txt w]
+puts $handle "# Spare cells made by flow/spares.tcl: instance, group, cell and master"
+foreach entry $spare_list {
+  puts $handle [join $entry]
+}
+close $handle
