@@ -33,6 +33,41 @@ foreach bterm [$block getBTerms] {
   }
 }
 
+# Clock gates
+# The placer pulls a clock gate toward the driver of its enable. The ten
+# network stage gates stood 38 to 143 um from the registers they clock, so
+# each stage's branch ran that far below its gate and consecutive stages met
+# only high in the tree (run route_10). Each gate goes to the middle of its
+# registers, where its branch starts, and the network's gates, whose
+# registers overlap, come to lie within a few um of each other (run route_11).
+set gates_moved 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set gated [[$inst findITerm GCLK] getNet]
+  if {$gated eq "NULL"} {
+    continue
+  }
+  set sum_x 0
+  set sum_y 0
+  set sinks 0
+  foreach iterm [$gated getITerms] {
+    if {[$iterm getIoType] eq "INPUT"} {
+      lassign [[$iterm getInst] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+      incr sinks
+    }
+  }
+  if {$sinks == 0} {
+    continue
+  }
+  $inst setLocation [expr {$sum_x / $sinks}] [expr {$sum_y / $sinks}]
+  incr gates_moved
+}
+puts "clock gates: $gates_moved placed at their registers"
+
 # Repair
 # Setup repair aims 25 ps past zero. Between the clock tree and the ECO the
 # worst slack moved by up to 15 ps either way (runs route_03 and route_04),
