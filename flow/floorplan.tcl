@@ -181,9 +181,28 @@ proc place_edge_pins {names layer start y step} {
   }
 }
 
+# The west pins stand where release 1.3 put them, which the top level has
+# wired to. The pin placer put them in another order once the netlist changed.
 set west_pins [port_names [lindex [dict get $pin_groups west] 1]]
-set_io_pin_constraint -pin_names $west_pins \
-  -region "left:[join [lindex [dict get $pin_groups west] 0] -]"
+set channel [open [file join [file dirname [info script]] west_pins.txt]]
+set listed {}
+foreach line [split [read $channel] "\n"] {
+  if {[string trim $line] eq "" || [string match "#*" $line]} {
+    continue
+  }
+  lassign $line name layer x y
+  if {$name ni $west_pins} {
+    error "west_pins.txt places $name, which is no west port"
+  }
+  place_pin -pin_name $name -layer $layer -location [list $x $y] -force_to_die_boundary
+  lappend listed $name
+}
+close $channel
+foreach name $west_pins {
+  if {$name ni $listed} {
+    error "west_pins.txt does not place $name"
+  }
+}
 place_edge_pins [port_names [lindex [dict get $pin_groups south] 1]] $pin_layer_vertical \
   [lindex [dict get $pin_groups south] 0] 0 [dict get $pin_track_step south]
 place_edge_pins [port_names [lindex [dict get $pin_groups north] 1]] $pin_layer_vertical \
