@@ -212,20 +212,43 @@ proc stitch_chain {index flops} {
   return [llength $flops]
 }
 
+# Direction of a chain
+# Every scan pin is on the west edge. The output budget leaves a chain's last
+# flop some 120 ps less for its wire to the pin than the input budget leaves
+# the first, and at 625 ps chain 0's last flop, 320 um east of its pin, missed
+# by 44 ps after the tree (run route_13). A chain whose end lies east of its
+# start is shifted the other way, unless it would then end on a
+# synchronizer's second stage.
+proc chain_flops {units} {
+  set first [lindex $units 0 3 0]
+  set last [lindex $units end 3 end]
+  if {[lindex [$last getLocation] 0] > [lindex [$first getLocation] 0] && [llength [lindex $units 0 3]] == 1} {
+    set units [lreverse $units]
+  }
+  set flops {}
+  foreach unit $units {
+    lappend flops {*}[lindex $unit 3]
+  }
+  return $flops
+}
+
 set core_chains [expr {$scan_chains - 1}]
 set per_chain [expr {int(ceil([llength $units(core_clk)] / double($core_chains)))}]
 set chain 0
-set flops {}
+set chain_units {}
+set count 0
 set report [open $report_dir/scan_chains.txt w]
 foreach unit $units(core_clk) {
-  lappend flops {*}[lindex $unit 3]
-  if {[llength $flops] >= $per_chain && $chain < $core_chains - 1} {
-    puts $report "chain $chain core_clk [stitch_chain $chain $flops]"
+  lappend chain_units $unit
+  incr count [llength [lindex $unit 3]]
+  if {$count >= $per_chain && $chain < $core_chains - 1} {
+    puts $report "chain $chain core_clk [stitch_chain $chain [chain_flops $chain_units]]"
     incr chain
-    set flops {}
+    set chain_units {}
+    set count 0
   }
 }
-puts $report "chain $chain core_clk [stitch_chain $chain $flops]"
+puts $report "chain $chain core_clk [stitch_chain $chain [chain_flops $chain_units]]"
 set flops {}
 foreach unit $units(fabric_clk) {
   lappend flops {*}[lindex $unit 3]
