@@ -25,6 +25,15 @@ foreach layer [[ord::get_db_tech] getLayers] {
   }
 }
 
+# Notch corner
+# Routes that turn the L's inner corner meet on M2 just below it. At 625 ps
+# two runs left 2 and 3 gcells there one track over the derated capacity
+# (runs route_10 and route_14), so the placer keeps its cells out of a
+# corner box. The box is soft because it holds fixed taps and end caps.
+set corner_reach 10.8
+create_blockage -region [list [expr {$notch_x - $corner_reach}] [expr {$notch_y - $corner_reach}] \
+  [expr {$notch_x + $corner_reach}] $notch_y] -soft
+
 set notch_left [expr {round($notch_x * $dbu)}]
 set notch_bottom [expr {round($notch_y * $dbu)}]
 foreach row [$block getRows] {
