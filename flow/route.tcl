@@ -25,12 +25,16 @@ if {$first_overflow > 0} {
 # some 600 hold buffers, and its incremental route may leave a gcell or two a
 # track over the derated capacity while tracks are still free there. That
 # count is reported, and the detailed router settles it.
+# Setup repair aims 10 ps past zero. At 625 ps a repair that aimed at zero
+# left -8.9 ps on the global routes, and a clock gate enable stayed 0.8 ps
+# short after the ECO (run route_15).
 set route_hold_margin 2
 set route_setup_guard 15
+set route_setup_margin 10
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design_rules
-repair_timing -setup
+repair_timing -setup -setup_margin $route_setup_margin
 set hold_buffers [repair_hold $route_hold_margin $route_setup_guard]
 detailed_placement
 clear_congestion
