@@ -232,8 +232,63 @@ Every row stays open until the test or run in its last column has passed.
    * - R44
      - Release 1.4 makes a beat with ``tkeep`` all zero and ``tlast`` high a null closing beat, after the base masks of release 1.3 are ordered. The planned patch, a zero test of the lower half gated by ``tlast``, changes nothing on its own, because such a beat already fails both record tests, and release 1.3's netlist has no net for a zero lower half.
      - high
-     - A metal-only change from 24 spare gates in six groups (``eco/README.rst``): a zero test of each entry's lower half from its flops' ``QN``, the accepted entry selected by a spare inverter and buffer next to ``accepted_ptr``, the upper half and ``tlast`` taken from the ``0000_FFFF`` decode's own terms, and one more term of ``err_tkeep``. The 73 changed nets are routed again with every other net held, and the build starts only from a base with the DEF and GDS hashes of sign-off run 8. On the rebuilt base the flow reads setup +55.0 ps and hold +7.1 ps before and after the change, and the patch's own paths keep +69.7 ps of setup and +20.5 ps of hold. A first trial that loaded ``accepted_ptr``'s inverter and the decode's ``OR5`` directly cost another path 52 ps of setup. The ECO stage checked frozen (0 cells added, removed, resized or moved, 73 nets routed again), equiv and rtl against the patched RTL, the spare check with the change's list, and the hand-off checks.
-     - runs eco_01 (function) and eco_02 (layout); ``make eco-checks``; sign-off run 10 of ``signoff/cavern_mts_eco.toml``
+     - A metal-only change from 24 spare gates in six groups (Release 1.4: null closing beat, section Metal change): a zero test of each entry's lower half from its flops' ``QN``, the accepted entry selected by a spare inverter and buffer next to ``accepted_ptr``, the upper half and ``tlast`` taken from the ``0000_FFFF`` decode's own terms, and one more term of ``err_tkeep``. The 73 changed nets are routed again with every other net held, and the build starts only from a base with the DEF and GDS hashes of sign-off run 8. On the rebuilt base the flow reads setup +55.0 ps and hold +7.1 ps before and after the change, and the patch's own paths keep +69.7 ps of setup and +20.5 ps of hold. A first trial that loaded ``accepted_ptr``'s inverter and the decode's ``OR5`` directly cost another path 52 ps of setup. The ECO stage checked frozen (0 cells added, removed, resized or moved, 73 nets routed again), equiv and rtl against the patched RTL, the spare check with the change's list, and the hand-off checks.
+     - runs eco_01 (function) and eco_02 (layout); sign-off run 10 of ``signoff/cavern_mts_eco.toml`` at commit ``62a3f04``
+   * - R45
+     - Release 1.5 was planned with a first landing that held only the fold-in of release 1.4, but ``signoff lock`` also needs a configuration that includes the new locked limits file, so that landing would have failed CI.
+     - medium
+     - The first landing holds the fold-in, a copy of ``signoff/cavern_mts_1600.limits.toml`` and ``signoff/cavern_mts_1600.toml``, which includes it.
+     - ``signoff lock`` in CI's lock check (``make ci``)
+   * - R46
+     - Running the reset and crossing runs again at 0.714 ns from ``design.json`` would take the sign-off bench past its twelve runs and 40 s.
+     - medium
+     - ``design.json`` keeps its twelve runs at 0.625 ns. ``make bench`` runs the same list at 0.625 ns and the reset, crossing, register and ``busy_dropped`` runs again at 0.714 ns with the same binary, in ``make ci`` and ``make signoff``.
+     - sign-off design check; bench logs in ``build/bench`` and ``build/bench/period_0.714``
+   * - R47
+     - The plan's continuity split, network split and third input entry each change the cycles that the locked workload run checks exactly (26 cycles of entry and 6,198 of merge a chunk) or the input's stop within two beats.
+     - high
+     - Release 1.5 takes only changes that keep every cycle. The layout closed at 625 ps with the flow and the clock gates at their registers, so no RTL change was needed.
+     - the locked bench in CI and in sign-off run 11
+   * - R48
+     - ``check_final`` accepted only ``cavern_mts:`` pending keys, so a listed miss under a new configuration would have stopped CI and ``make signoff``.
+     - medium
+     - The keys come from the configuration's name (``SIGNOFF_CONFIG``), and the one list of open items is ``tb/pending``. The check passed with a ``cavern_mts_1600:slack`` row and failed without one, on route_09's database with a summary reading -3.0 ps of setup.
+     - ``make check_final``, seen passing and failing once
+   * - R49
+     - Releases 1.3 and 1.4 were built by sign-off runs 9 and 10 from commit ``62a3f04``, not from the later README commit, and the sources of release 1.5 no longer rebuild either.
+     - low
+     - The README names ``62a3f04`` and gives the SHA-256 files that its final DEF and GDS must match.
+     - ``runs/signoff_08.sha256`` and ``runs/signoff_10.sha256``, named in the README
+   * - R50
+     - At 625 ps the placer left the ten network stage gates 38 to 143 um from the registers they clock, pulled toward their enables, so consecutive stages met high in the tree, and the flow missed by 45 ps after the tree and overflowed in global routing.
+     - high
+     - Each clock gate is placed at the middle of its registers before placement's repair. Moving the network's gates onto one leaf after the tree was tried and not kept, because the hand-edited branch came 48 ps late and quadrupled the tree's hold buffers.
+     - runs route_10, route_11 and route_12; sign-off run 11
+   * - R51
+     - The spare check found the spare cells by their names and accepted a spare flop on any clock net.
+     - medium
+     - Placement writes the list of spares that it makes, and ``check_spares`` reads them from that list and traces each spare flop's clock through buffers and inverters to ``core_clk``. It fails on a missing, short or foreign list, and on a spare flop under ``fabric_clk``, under a clock gate or on a tie.
+     - ``make check_spares``, seen failing on each bad input (run spares_02)
+   * - R52
+     - Each scan chain is cut from one serpentine order, so its last flop can lie across the die from its ``scan_out`` pin on the west edge. At 625 ps chain 0's output path ran 320 um from an SRAM port register and missed by 44 ps after the tree.
+     - medium
+     - A chain whose last flop lies east of its first is stitched the other way, since the output budget leaves the last wire some 120 ps less than the input budget leaves the first. The chain lengths, the order of the ports and the inversion of each chain are unchanged.
+     - runs route_13 and route_14; ``make scan_sim``; sign-off run 11
+   * - R53
+     - The interface's reset lengths and crossing bounds were written for a fabric clock 2.8 times the core period, and at 625 ps the ratio is 3.2.
+     - medium
+     - Each bound was read against the new ratio. The reset lengths count edges of the pin's own clock, the snapshot, status and configuration bounds count fabric cycles and contain core-side steps that only get shorter, and the one-cycle bounds on the reset pin and the crossings follow the core period in the constraints. None needed a change.
+     - the register, reset, crossing and ``busy_dropped`` runs at 0.625 and 0.714 ns in ``make bench``
+   * - R54
+     - With every clock gate at its registers, the leaf nodes of the merge tree took 529 hold buffers on route_16 (release 1.3: 12 in the whole tree), 391 of them inside the logic that feeds their head registers, which also hold the worst setup of release 1.5 (+7.7 ps).
+     - medium
+     - Open. The leaf node's gate and the head gates of its two ways should hang on one branch of the tree. Not tried in release 1.5.
+     - run route_13 (record of routes 13 to 16)
+   * - R55
+     - After the netlist changed, the pin placer put 248 of the 326 west pins up to 7 um from where release 1.3 had them, which the top level wires to.
+     - high
+     - The floorplan places every west pin from a list written from release 1.3's final DEF and stops on a port that the list misses. All 674 signal pins stand where route_09 has them.
+     - run route_13; the pin order in the hand-off LEF against route_09's
 
 Status
 ------

@@ -739,6 +739,12 @@ We would try the fixes in this order. The flow at the new period comes first, si
 
 With every fix, a full chunk takes 6,235 cycles, 165 under the limit, and the block grows by about 1,200 instances without the network split. No limit or cycle rule is shown to be out of reach at 625 ps. The nearest are the SLVT share, which placement's repair took to 23.4% of the 25% allowed, and the two cycle rules. The pop ripple through the tree and the refill request are the tightest paths of the flow's layout at 625 ps (+17.8 to +25 ps), and neither can take a register stage without breaking one record per cycle through each tree node or the four-cycle refill, so their margin has to come from work inside the cycle, the tree and the placement. These figures rest on one run of the flow at the new period, which was not signed off, and on the SRAM's typical-only model.
 
+Release 1.5 followed that order on the RTL with release 1.4's null closing beat. The flow at 625 ps alone (run route_10) missed by 45.0 ps after the tree, with 1,828 ps of TNS, and left 3 gcells over capacity in global routing. Its cause was in the tree: the placer had left the ten network stage gates 38 to 143 um from their registers, pulled toward their enables, and consecutive stages met only high in the tree. With every clock gate placed at the middle of its registers before placement's repair (run route_11), the tree came to -37.6 ps with 224 ps of TNS and 29 ps less insertion, global routing had no overflow, and the flow ended at +18.7 ps of setup and +7.1 ps of hold, with 18.6% SLVT and 1,442 hold buffers against grade_01's 1,757. Putting the network's ten gates on one leaf after the tree (run route_12) made their registers 48 ps late and quadrupled the tree's hold buffers, so it was not kept.
+
+On route_11 only three endpoints lie within 25 ps of failing: a way's next group start (+18.7 ps), a way's stored flag behind the pop (+21.0 ps) and the row output's clock gate enable from ``m_axis_row_tready`` (+23.5 ps). No network stage, refill request, trace input or continuity path is among them. The two layouts at 625 ps that the flow finished, grade_01's on release 1.3's netlist and route_11, ended within 1 ps of each other at the worst endpoint, while the slack after the tree moved by 3 to 11 ps between the runs above. Every class therefore keeps more margin than that spread, and no change was made to the RTL. The changes inside a cycle stay ready for a class that comes closer.
+
+The continuity split, the network split and a third input entry are not part of release 1.5. The first two add cycles to a chunk, which the locked workload run checks exactly (26 cycles of entry and 6,198 of merge), and a third entry would let the input take a third beat while all three buffers are held, which the interface forbids. None was needed.
+
 Status
 ------
 
