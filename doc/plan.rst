@@ -741,7 +741,9 @@ With every fix, a full chunk takes 6,235 cycles, 165 under the limit, and the bl
 
 Release 1.5 followed that order on the RTL with release 1.4's null closing beat. The flow at 625 ps alone (run route_10) missed by 45.0 ps after the tree, with 1,828 ps of TNS, and left 3 gcells over capacity in global routing. Its cause was in the tree: the placer had left the ten network stage gates 38 to 143 um from their registers, pulled toward their enables, and consecutive stages met only high in the tree. With every clock gate placed at the middle of its registers before placement's repair (run route_11), the tree came to -37.6 ps with 224 ps of TNS and 29 ps less insertion, global routing had no overflow, and the flow ended at +18.7 ps of setup and +7.1 ps of hold, with 18.6% SLVT and 1,442 hold buffers against grade_01's 1,757. Putting the network's ten gates on one leaf after the tree (run route_12) made their registers 48 ps late and quadrupled the tree's hold buffers, so it was not kept.
 
-On route_11 only three endpoints lie within 25 ps of failing: a way's next group start (+18.7 ps), a way's stored flag behind the pop (+21.0 ps) and the row output's clock gate enable from ``m_axis_row_tready`` (+23.5 ps). No network stage, refill request, trace input or continuity path is among them. The two layouts at 625 ps that the flow finished, grade_01's on release 1.3's netlist and route_11, ended within 1 ps of each other at the worst endpoint, while the slack after the tree moved by 3 to 11 ps between the runs above. Every class therefore keeps more margin than that spread, and no change was made to the RTL. The changes inside a cycle stay ready for a class that comes closer.
+On route_11 only three endpoints lay within 25 ps of failing, and the worst kept +18.7 ps. Its west pins, though, stood in another order than release 1.3's, because the pin placer follows the netlist. Runs route_13 to route_16 placed them from release 1.3's DEF, stitched each scan chain toward its ``scan_out`` pin, since chain 0's output ran 320 um and missed by 44 ps after the tree, cleared the notch corner where routing had overflowed twice, and let the repair on global routes aim 10 ps past zero. Route_16, the layout of release 1.5, ends at +7.7 ps of setup and +7.0 ps of hold, with 19.3% SLVT and 1,585 hold buffers.
+
+Its worst class is the compare and select of two ways' heads into the merge tree's leaf nodes (+7.7 ps, 16 ends within 25 ps, 20 cells deep), followed by a way's head gate enable (+22.5 ps) and the row output's gate enable (+24.7 ps). No network stage, refill request, trace input or continuity path comes within 25 ps. The two finished layouts on the same netlist, route_11 and route_16, differ by 11 ps at the worst endpoint, so the leaf node class keeps less margin than the flow's spread between runs. By the order above it is the one class for which a change inside the cycle would be next: the node's next head computed for either way's win, with the compare selecting at the last gate. That change was not made in release 1.5. The leaf node head registers also took 529 hold buffers on route_16, against 12 in the whole tree on release 1.3. We take it to come from their clock gates and those of the ways now standing at their own registers, so that their branches part higher in the tree, but this was not traced path by path. Hanging each leaf node's gate and its ways' head gates on one branch would return both the hold buffers and some setup (design review row R54).
 
 The continuity split, the network split and a third input entry are not part of release 1.5. The first two add cycles to a chunk, which the locked workload run checks exactly (26 cycles of entry and 6,198 of merge), and a third entry would let the input take a third beat while all three buffers are held, which the interface forbids. None was needed.
 
