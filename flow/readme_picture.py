@@ -60,9 +60,12 @@ outline = shapes_on("OUTLINE")
 if len(outline) != 1:
     fail(f"expected one die area, found {len(outline)}")
 die = outline[0].bbox()
-notches = [shape.bbox() for shape in shapes_on("PLACEMENT_BLK")]
+# The notch is the blockage in the die's north-east corner; the soft box
+# under its corner is left out.
+blockages = [shape.bbox() for shape in shapes_on("PLACEMENT_BLK")]
+notches = [box for box in blockages if box.right == die.right and box.top == die.top]
 if len(notches) != 1:
-    fail(f"expected one placement blockage for the notch, found {len(notches)}")
+    fail(f"expected one placement blockage in the north-east corner for the notch, found {len(notches)}")
 notch = notches[0]
 
 # Master sizes from the LEF files, since the reader keeps the cells empty
