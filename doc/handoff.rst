@@ -44,10 +44,12 @@ Files
      - 
      - makes the platform with the stack cut to M7 (see Layer restriction)
 
-Release 1.4
+Release 1.5
 -----------
 
-Release 1.4 changes the function in metal only, on release 1.3's layout (see Cavern-MTS interface, section Trace input, and ``eco/README.rst``), and sign-off run 10 signed it off. Its hand-off is written by ``make eco-handoff`` into ``build/eco/handoff``, with the same file names, and its final DEF is ``build/eco/final.def``. These files are new: the GDS, the final DEF, the routed netlist, the three SPEF files and the three timing views. The change moves no cell and no pin, so the LEF abstract, the pins and their order, both SDC files and ``restrict_layers.tcl`` are release 1.3's, copied unchanged (the same SHA-256 in the build of run 10). The SHA-256 of the new DEF and GDS are in ``runs/signoff_10.sha256``. The views change slightly even at ports that the change does not reach, because the new wires add coupling to the nets beside them (the first load point of one output table of the slow view moved from 1.43 to 1.56 fF). ``make eco-checks`` runs the spare check and the three checks below on this hand-off.
+Release 1.5 is the 1.60 GHz grade of the block. ``core_clk`` runs at 625 ps instead of 714 ps, and the same layout also serves the 1.40 GHz grade. Its sources hold release 1.4's null closing beat (Cavern-MTS interface, section Trace input), and its layout is run route_16. A clean build of commit ``8d7de45`` gives the same final DEF, with the SHA-256 ``8d1b722a4de40b590a8813f2bf44772aea010c7f12f5ef061081d57b294bbd66``.
+
+Every file that the layout writes is new: the GDS, the LEF abstract, the routed netlist, the three SPEF files, the three timing views and both SDC files. Both SDC files bound ``core_rst_n`` and the crossings in both directions by one core cycle, now 625 ps. What the top level has built around is unchanged. All 674 signal pins and the VDD and VSS straps stand where release 1.3 has them, the LEF lists the pins in the same order, the outline is the same, and ``restrict_layers.tcl`` is release 1.3's file with the same SHA-256. A top level that holds release 1.3 therefore keeps its floorplan and its wiring to the block, and only the block's timing has to be run again with the new files.
 
 Constraints
 -----------
@@ -59,9 +61,9 @@ Timing models
 
 Each view is written in a session of its own, with only its corner's cells loaded, from the ``func`` constraints without their driving cells. The top level adds its own drivers. The views carry the block's clock trees and its derates (5% on cells and nets, 10% on the SRAM macros), so a top level that derates its cells should leave the block's instance out. The tool leaves the derates out of the clock-to-output arcs, and ``flow/views.tcl`` scales those arcs by the late and early derates afterwards. It also gives each header its corner's process, voltage and temperature, which the tool writes as 0.70 V and 25 C at every corner.
 
-The port tables are then timed again on the routed port nets, in the same session. The tool times each input's wire for a step at the port, so a slow edge made setup up to 3.9 ps optimistic on the longest input nets (``ahb_hwdata[19]``, 18.4 fF of wire, at 40 ps and at every corner). It times each output's wire only at a few loads from its driver's own table, and the delay bends between those points because the wire's resistance shields the outside load. With 5 fF outside, ``m_axis_row_tdata[1]`` (22.6 fF of wire behind an INVx2) came out 1.86 ps early at SS. So every column of an input's setup and hold tables takes the routed change of slack at that slew, and every output table is timed at its own points and at more loads 2.5 to 10 fF apart, up to its last point. The clock port's wire needed nothing, because every arc starts at the clock pin, and the views agree with the routed block at clock slews of 0 and 40 ps. A table is timed again only where the routed time at the net's own load lies within 1 ps of the view, which shows that both count from the same edge and derate.
+The port tables are then timed again on the routed port nets, in the same session. The tool times each input's wire for a step at the port, so on route_07 a slow edge made setup up to 3.9 ps optimistic on the longest input nets (``ahb_hwdata[19]``, 18.4 fF of wire, at 40 ps and at every corner). It times each output's wire only at a few loads from its driver's own table, and the delay bends between those points because the wire's resistance shields the outside load. With 5 fF outside, ``m_axis_row_tdata[1]`` of route_07 (22.6 fF of wire behind an INVx2) came out 1.86 ps early at SS. So every column of an input's setup and hold tables takes the routed change of slack at that slew, and every output table is timed at its own points and at more loads 2.5 to 10 fF apart, up to its last point. The clock port's wire needed nothing, because every arc starts at the clock pin, and the views agree with the routed block at clock slews of 0 and 40 ps. A table is timed again only where the routed time at the net's own load lies within 1 ps of the view, which shows that both count from the same edge and derate.
 
-The bounds on the reset pins are not in the views. ``core_rst_n`` and ``fabric_rst_n`` are bounded by 714 ps and 2 ns without clock latency, while the views give each an ordinary setup arc against its clock. There is no ``shift`` view, so the top level times the scan ports in ``shift`` from the netlist, the SPEF and ``cavern_mts_shift.sdc``.
+The bounds on the reset pins are not in the views. ``core_rst_n`` and ``fabric_rst_n`` are bounded by 625 ps and 2 ns without clock latency, while the views give each an ordinary setup arc against its clock. There is no ``shift`` view, so the top level times the scan ports in ``shift`` from the netlist, the SPEF and ``cavern_mts_shift.sdc``.
 
 ``make check_timing_model`` compares every port of each view with the routed netlist and its SPEF, timed by the same tool with every port delay counted from the clock's edge at the port. For each edge at the port it compares the worst setup and hold slack of every input and the late and early slack of every output, within these limits.
 
@@ -82,7 +84,7 @@ The bounds on the reset pins are not in the views. ``core_rst_n`` and ``fabric_r
      - 2 ps
      - the view is timed on the port net at its table's load points and interpolates between them
 
-The check passes with 1,892 port checks at each corner. The next table gives the largest differences (view minus routed slack) on release 1.3's layout (route_09, the layout of sign-off run 8), and on release 1.2's layout (route_07) with the views written before the port tables were timed again.
+The check passes with 1,892 port checks at each corner. The next table gives the largest differences (view minus routed slack) on release 1.5's layout (route_16), and on release 1.2's layout (route_07) with the views written before the port tables were timed again. On release 1.3's route_09 the largest was 0.19 ps.
 
 .. list-table::
    :header-rows: 1
@@ -93,21 +95,21 @@ The check passes with 1,892 port checks at each corner. The next table gives the
      - hold
      - late output
      - early output
-   * - slow, route_09
-     - -0.06 ps
+   * - slow, route_16
+     - -0.05 ps (``ahb_hsel``)
      - -0.01 ps
-     - -0.19 ps (``m_axis_row_tdata[0]``)
-     - +0.16 ps (``m_axis_row_tdata[0]``)
-   * - typical, route_09
-     - -0.05 ps
+     - -0.12 ps (``m_axis_row_tdata[67]``)
+     - +0.10 ps (``m_axis_row_tdata[67]``)
+   * - typical, route_16
+     - -0.05 ps (``ahb_hsel``)
      - -0.01 ps
-     - +0.10 ps (``m_axis_row_tdata[60]``)
-     - -0.12 ps (``m_axis_row_tdata[60]``)
-   * - fast, route_09
-     - -0.05 ps
-     - +0.01 ps
-     - +0.13 ps (``m_axis_row_tdata[60]``)
-     - -0.15 ps (``m_axis_row_tdata[60]``)
+     - +0.08 ps (``scan_out[2]``)
+     - -0.11 ps (``m_axis_row_tdata[96]``)
+   * - fast, route_16
+     - -0.04 ps (``ahb_hsel``)
+     - -0.01 ps
+     - +0.10 ps (``m_axis_row_tdata[2]``)
+     - -0.12 ps (``m_axis_row_tdata[96]``)
    * - slow, route_07, old views
      - -0.02 ps
      - -0.01 ps
@@ -124,7 +126,7 @@ The check passes with 1,892 port checks at each corner. The next table gives the
      - -0.49 ps (``scan_out[1]``)
      - -0.51 ps (``m_axis_row_tdata[152]``)
 
-The check itself drives every input with a step and loads every output with 5 fF. The same comparison was run by hand with other inputs on route_07, with the old views and with views whose port tables were timed again, and gave these largest differences over the three corners. It was not repeated on route_09.
+The check itself drives every input with a step and loads every output with 5 fF. The same comparison was run by hand with other inputs on route_07, with the old views and with views whose port tables were timed again, and gave these largest differences over the three corners. It was not repeated on a later layout.
 
 .. list-table::
    :header-rows: 1
@@ -149,7 +151,7 @@ The check itself drives every input with a step and loads every output with 5 fF
      - +1.86 ps, late (``m_axis_row_tdata[1]``, SS)
      - +0.10 ps, late (``scan_out[4]``, SS)
 
-The remaining differences are listed here, because the check does not see them:
+The remaining differences are listed here, because the check does not see them. They were measured on route_07.
 
 - At 100 ps the input slew lies between the table's points at 80 and 160 ps, and setup comes out up to 0.51 ps optimistic at SS. The slew axis is the tool's own.
 - An output loaded past its ``max_capacitance`` lies beyond the table, and the view extrapolates (1.9 ps at 100 fF on ``m_axis_row_tdata[159]``).
@@ -170,22 +172,22 @@ The SRAM macro has a typical view only, and the slow and fast corners use it wit
    :header-rows: 1
    :widths: 34 22 22 22
 
-   * - route_09
+   * - route_16
      - typical view
      - slow bound (SS)
      - fast bound (FF)
    * - delay ratio taken (measured range)
      - 
-     - 1.499 (1.289 to 1.499)
-     - 0.717 (0.717 to 0.817)
+     - 1.468 (1.290 to 1.468)
+     - 0.730 (0.730 to 0.793)
    * - clock to ``rd_out``
      - 218.0 ps
-     - 326.9 ps
-     - 156.4 ps
+     - 320.1 ps
+     - 159.1 ps
    * - setup, hold
      - 50.0 ps, 50.0 ps
-     - setup 75.0 ps
-     - hold 69.7 ps
+     - setup 73.4 ps
+     - hold 68.5 ps
    * - derate on the macro
      - 10%
      - 5%
@@ -195,82 +197,82 @@ The SRAM macro has a typical view only, and the slow and fast corners use it wit
    :header-rows: 1
    :widths: 20 20 20 20 20
 
-   * - macro pins (route_09)
+   * - macro pins (route_16)
      - SS setup, sign-off view
      - SS setup, bound
      - FF hold, sign-off view
      - FF hold, bound
    * - address
-     - +365.5 ps
-     - +340.5 ps
-     - +35.8 ps
-     - +16.1 ps
+     - +260.8 ps
+     - +237.4 ps
+     - +36.0 ps
+     - +17.5 ps
    * - enables
-     - +333.9 ps
-     - +308.9 ps
-     - +36.7 ps
-     - +17.0 ps
+     - +250.9 ps
+     - +227.5 ps
+     - +37.9 ps
+     - +19.4 ps
    * - write data
-     - +285.4 ps
-     - +260.4 ps
-     - +43.6 ps
-     - +23.9 ps
+     - +207.7 ps
+     - +184.3 ps
+     - +40.5 ps
+     - +22.0 ps
    * - read data
-     - +337.9 ps
-     - +231.4 ps
-     - +97.9 ps
-     - +49.9 ps
+     - +191.3 ps
+     - +92.1 ps
+     - +90.8 ps
+     - +45.4 ps
 
-Every macro path of route_09 meets the bound, with at least 6 ps of hold. The worst setup slack at SS is +231.4 ps, on the read data of ``g_sram[19]``, and the worst hold slack at FF is +16.1 ps, at ``addr_in[3]`` of ``g_sram[15]``. Each SRAM clock is now asked to lead its port registers by 115 ps at the slow corner, and the least lead at FF is 59.8 ps. Route_07, asked for 100 ps, led by 46.7 ps at the least and kept +3.6 ps at ``ce_in`` of ``g_sram[15]``. The minimum periods in the slow and fast views still use the typical view. The read delay of the view does not grow with its load, which a real macro's would, so the read bound holds only as far as the flat table does (run macro_bound_01).
+Every macro path of route_16 meets the bound, with at least 6 ps of hold. The worst setup slack at SS is +92.1 ps, at ``rd_out[46]`` of ``g_sram[19]``, and the worst hold slack at FF is +17.5 ps, at ``addr_in[6]`` of ``g_sram[7]``. Release 1.3's route_09 kept +231.4 ps and +16.1 ps at 714 ps. Each SRAM clock is asked to lead its port registers by 115 ps at the slow corner, and on route_16 the leads at FF are 56.4 to 72.5 ps. Route_07, asked for 100 ps, led by 46.7 ps at the least and kept +3.6 ps at ``ce_in`` of ``g_sram[15]``. The minimum periods in the slow and fast views still use the typical view. The read delay of the view does not grow with its load, which a real macro's would, so the read bound holds only as far as the flat table does (run macro_bound_01).
 
 No port arc of the views passes through a macro, because every port is registered next to its pin. The typical view and the GDS do not depend on the estimate, but the GDS has no layout inside the macros.
 
-Leakage is given at each corner by Vt class. ``make leakage`` reads the final database and its SPEF once for each corner, with only that corner's cells and the macro's view loaded, and writes ``build/cavern_mts/reports/leakage.txt``. The figures below are those of release 1.3's layout (route_09), read with that report. Other covers the fill and tap cells, which have no power view.
+Leakage is given at each corner by Vt class. ``make leakage`` runs ``flow/leakage.tcl``, which reads the final database and its SPEF once for each corner, with only that corner's cells and the macro's view loaded, and writes ``build/cavern_mts/reports/leakage.txt``. The figures below are those of release 1.5's layout (route_16), read the same way. The fill and tap cells have no power view and are left out.
 
 .. list-table::
    :header-rows: 1
    :widths: 20 16 16 16 16 16
 
-   * - class (route_09)
+   * - class (route_16)
      - cells
      - area
      - SS, 0.63 V, 100 C
      - TT, 0.70 V, 25 C
      - FF, 0.77 V, 0 C
    * - LVT
-     - 83,997
-     - 16,062 um²
-     - 1.226 mW
-     - 0.126 mW
-     - 0.068 mW
+     - 77,979
+     - 15,204 um²
+     - 1.156 mW
+     - 0.119 mW
+     - 0.065 mW
    * - SLVT
-     - 11,014
-     - 1,228 um²
-     - 0.720 mW
-     - 0.118 mW
-     - 0.076 mW
+     - 18,593
+     - 2,259 um²
+     - 1.283 mW
+     - 0.209 mW
+     - 0.134 mW
    * - macros
      - 24
      - 33,708 um²
      - 3.094 mW
      - 3.094 mW
      - 3.094 mW
-   * - other
-     - 975,349
-     - 28,030 um²
-     - 0
-     - 0
-     - 0
    * - total
-     - 1,070,384
-     - 79,028 um²
+     - 
+     - 
+     - 5.533 mW
+     - 3.422 mW
+     - 3.292 mW
+   * - total, release 1.3 (route_09)
+     - 
+     - 
      - 5.040 mW
      - 3.337 mW
      - 3.237 mW
 
-SS is the worst corner. The SLVT cells are 11.6% of the standard cells and 7% of their area, but they give 37% of the standard cells' leakage at SS and half of it at TT. The LVT and SLVT rows include the 1,008 spare cells. The macro rows are estimates, because the macro's typical view (128.9 uW each) serves every corner, while the kit's cells leak eight times as much at SS as at TT. The cells' figures are the Liberty's leakage by state at the timer's default signal probability of one half, not at the workload's activity.
+SS is the worst corner. The SLVT cells are 19.3% of the standard cells and 13% of their area, but they give 53% of the standard cells' leakage at SS and 64% at TT. Against release 1.3 (11.6% SLVT) the standard cells leak 25% more at SS, 2.44 against 1.95 mW, because the flow at 625 ps took more cells to SLVT. The LVT and SLVT rows include the 1,008 spare cells. The macro rows are estimates, because the macro's typical view (128.9 uW each) serves every corner, while the kit's cells leak about seven times as much at SS as at TT. The cells' figures are the Liberty's leakage by state at the timer's default signal probability of one half, not at the workload's activity.
 
-Moving SLVT cells back to LVT where 25 ps of setup stays at every corner (``make leakage_trial``, on a copy) took 10,096 of them to LVT on route_09 and the SS total to 4.599 mW, 8.7% less. On route_07 the same recovery gave 8.5% (run leakage_01). It was to be kept only for a tenth or more, so route_09 keeps its cells. Swapping every SLVT cell outside the clock tree, with no regard to slack, gave 10.2% on route_07, so a tenth cannot be reached without giving up setup below the flow's aim.
+Moving SLVT cells back to LVT where 25 ps of setup stays at every corner (``make leakage_trial``, on a copy) was tried on release 1.3's layout and not on route_16. On route_09 it took 10,096 cells to LVT and the SS total to 4.599 mW, 8.7% less, and on route_07 the same recovery gave 8.5% (run leakage_01). It was to be kept only for a tenth or more, so release 1.3 kept its cells. Swapping every SLVT cell outside the clock tree, with no regard to slack, gave 10.2% on route_07, so a tenth cannot be reached without giving up setup below the flow's aim.
 
 Layer restriction
 -----------------
@@ -284,7 +286,7 @@ The copy is made beside the target and replaces it only once it has passed, and 
 Checks
 ------
 
-``make handoff_checks`` runs three checks on the hand-off. Each was seen to fail on a hand-edited copy of its input, as listed. All three pass on the hand-off of route_09, in the project's build and in the clean build of sign-off run 8, and on the hand-off of release 1.4's change (``make eco-checks``).
+``make handoff_checks`` runs three checks on the hand-off. Each was seen to fail on a hand-edited copy of its input, as listed. All three pass on the hand-off of route_16, built from a clean clone of commit ``8d7de45``. ``make metal-checks`` runs them, with the spare check, on the hand-off of a metal-only change.
 
 .. list-table::
    :header-rows: 1
@@ -293,7 +295,7 @@ Checks
    * - target
      - checks
      - seen to fail on
-     - result on route_09
+     - result on route_16
    * - ``check_abstract``
      - ``SIZE`` against the outline, obstructions over the whole L on M1 to M7, nothing inside the notch on any layer, an ``OVERLAP`` shape equal to the L, no pin, obstruction or supply wire of the routed DEF past the L, each signal pin on its edge and layer and each port with a pin, the supply pins equal to the M7 straps of the routed DEF, no layer above M7
      - a copy of the LEF with six edits, one for each of the first checks, the earlier abstract, whose obstructions listed the block's shapes one by one and left 2,300 to 29,800 um² of the L open on each layer, and the abstract of release 1.0, which has no overlap shape and whose 108 strap pins, with 155 supply wires of its DEF, reach past the L
@@ -305,6 +307,11 @@ Checks
    * - ``check_layer_restriction``
      - the platform's routing layers and every file of the platform that the flow reads, the routed DEF, the LEF and the GDS, for any layer above M7
      - a copy of the platform with V7 and M8 in the technology LEF and an RC value for M8, a copy of the DEF with one M8 strap, and a copy of the GDS with one M8 shape
-     - routing layers M1 to M7, and no upper layer in the 137 platform files that the flow reads, the DEF, the LEF or the GDS
+     - routing layers M1 to M7, and no upper layer in the platform files that the flow reads, the DEF, the LEF or the GDS
 
 The standard cells' own layouts in the platform are checked only where the merged GDS uses them.
+
+Earlier releases
+----------------
+
+Release 1.4 changed the function in metal only, on release 1.3's layout, and was signed off by sign-off run 10 from commit ``62a3f04``. Its GDS, final DEF, netlist, SPEF files and timing views were new, while its LEF abstract, pins, SDC files and ``restrict_layers.tcl`` were release 1.3's. Release 1.5 holds that function in its sources, so the current sources build neither release. ``make signoff`` at commit ``62a3f04`` rebuilds both, and their final DEF and GDS must match ``runs/signoff_08.sha256`` (release 1.3) and ``runs/signoff_10.sha256`` (release 1.4). The stages that made release 1.4 remain in the flow as its metal-only change, run by ``make metal-layout`` and ``make metal-checks`` (Metal-only change).

@@ -28,3 +28,12 @@ grade_01_flow_place,placement with the constraints at 625 ps,16,89473,,28241,384
 grade_01_flow_final,final with the constraints at 625 ps (not signed off),16,95564,,28241,384,19.7,17402,17.8,0,7.0,0,0,grade_01.rst,378.4,229.5,,,718,8,179
 signoff_09,sign-off (route_09) release 1.3 again,16,95011,,28241,384,11.6,17290,55.0,0,7.1,,0,signoff_09.rst,349.9,,25.0,,1180,188,169
 signoff_10,sign-off of release 1.4's metal change on route_09,16,95011,,28241,384,11.6,17290,55.0,0,7.1,,0,signoff_10.rst,349.9,,25.0,,1180,188,169
+route_10_place,placement at 625 ps on release 1.4's sources,16,89344,,28241,384,19.0,,-25.1,-403.9,,,,route_10.rst,,,,,,,
+route_10_cts,clock tree at 625 ps (stopped at global route: 3 gcells over),16,,,28241,384,,,-45.0,-1827.9,7.0,3,,route_10.rst,413.0,257.3,,,714,,
+route_11_final,clock gates at their registers (west pins moved; not signed off),16,96250,,28241,384,18.6,17460,18.7,0,7.1,0,0,route_11.rst,370.9,227.3,,,712,244,394
+route_12_cts,network gates on one leaf (not kept),16,,,28241,384,,,-39.3,-190.6,8.3,,,route_12.rst,417.6,253.8,,,2832,,
+route_13_cts,release 1.3's west pins (stopped in the ECO),16,,,28241,384,,,-44.3,-197.6,3.4,0,,route_13.rst,377.2,232.3,,,999,235,
+route_14_cts,scan chains toward scan_out (stopped at global route: 2 gcells over),16,,,28241,384,,,-34.9,-253.5,8.7,2,,route_13.rst,422.0,259.0,,,691,,
+route_15_eco,notch corner box (-0.8 ps after the ECO),16,,,28241,384,,,-0.8,-0.8,7.1,0,0,route_13.rst,,,,,798,449,283
+route_16_final,repair on global routes aims 10 ps past zero; release 1.5's layout,16,96572,,28241,384,19.3,17463,7.7,0,7.0,0,0,route_13.rst,368.8,227.2,,,798,409,272
+signoff_11,sign-off (route_16) release 1.5 at 625 ps: SIGNOFF FAIL on the hold goal,16,96572,,28241,384,19.3,17463,8.1,0,5.5,,0,signoff_11.rst,368.9,,44.9,,798,409,272

@@ -6,141 +6,179 @@ sorts each chunk of up to 2,048 records by word address and timestamp (a bitonic
 network for blocks of 16, then an 8-way merge tree in three passes through 24
 SRAM macros), and emits one checked 256-bit row per record. An AHB-Lite slave on
 the fabric clock holds configuration, error status and counters. The block is
-implemented flat on ASAP7 with the metal stack cut to M7, at 1.40 GHz at the
-slow corner.
+implemented flat on ASAP7 with the metal stack cut to M7, at 1.60 GHz at the
+slow corner, and the same layout serves the 1.40 GHz grade.
 
-![Final layout of run route_09](doc/images/cavern_mts_routed.png)
+![Final layout of run route_16](doc/images/cavern_mts_routed.png)
 
-The final layout of run route_09 (release 1.3), drawn by `make readme_picture`.
+The final layout of run route_16 (release 1.5), drawn by `make readme_picture`.
 The 24 SRAM macros stand in three tiers around the standard cells, the notch at
 the top right is left to the neighbouring block, and the VDD and VSS straps run
 north-south on M7. The black marks are the 72 groups of spare cells. Signal
-pins sit on the west edge (M4) and on the north and south edges (M5). Signal
-routing is left out.
+pins sit on the west edge (M4) and on the north and south edges (M5), where
+release 1.3 put them. Signal routing is left out.
 
-**Status: signed off, release 1.4 and release 1.3 under it.** One clean
-`make signoff SIGNOFF_FLAGS=--record` of commit `62a3f04` (the design and flow
-of `022991f`) ended in SIGNOFF PASS twice: sign-off run 9 for `cavern_mts`,
-release 1.3 on the layout of run route_09 with its 72 groups of spare cells,
-28 checks in func and shift at every corner and the 6 ps hold goal met
-(+7.1 ps); and sign-off run 10 for `cavern_mts_eco`, release 1.4's metal
-change on that layout, 29 checks with the frozen table and no cell added,
-removed, resized or moved (see Release 1.4). The project's own instance
-target stays open in `signoff/pending` (see Open).
+**Status: release 1.5 not signed off; one goal missed by 0.5 ps.** One clean
+`make signoff SIGNOFF_FLAGS=--record` of commit `8d7de45` ran sign-off run 11
+for `cavern_mts_1600`: 27 checks passed in func and shift at every corner,
+with `core_clk` at 625 ps and +8.1 ps of setup, but the 6 ps hold goal for
+the top level's flat timing read +5.5 ps at one scan input (`scan_in[11]`,
+FF), so the verdict was SIGNOFF FAIL. That goal and the project's own
+instance target are open in `tb/pending` (see Open). The sources hold release
+1.4's null closing beat. Releases 1.3 and 1.4 stay signed off and are rebuilt
+from commit `62a3f04` (see Rebuilding releases 1.3 and 1.4).
 
 ## Targets and measured results
 
-Figures from sign-off run 9 (release 1.3, clean clone of commit `62a3f04`,
-layout of run route_09) unless the row names another run. Sign-off run 10,
-release 1.4's metal change on the same layout, gave the same figures but for
-the wire length, and sign-off run 8 of commit `022991f` gave them too. Own checks are
-the project's scripts named in the last column.
+Figures from sign-off run 11 (release 1.5, clean clone of commit `8d7de45`,
+layout of run route_16, SIGNOFF FAIL on the hold goal alone) unless the row
+names another run. Own checks are the
+project's scripts named in the last column, run by the same `make signoff`.
 
 | target (block implementation specification) | limit | measured | from |
 |---|---|---|---|
-| core_clk at SS, 0.63 V, 100 C | 714 ps, setup slack ≥ 0 | +55.0 ps | sign-off slack |
+| core_clk at SS, 0.63 V, 100 C | 625 ps, setup slack ≥ 0 | +8.1 ps | sign-off slack |
 | fabric_clk | 2.0 ns | met (every endpoint has positive slack) | sign-off slack |
-| hold, every mode and corner | ≥ 0, and 6 ps for the top level | +7.1 ps (FF) | sign-off slack and goals |
+| hold, every mode and corner | ≥ 0, and 6 ps for the top level | +5.5 ps (FF), goal missed (open) | sign-off slack and goals |
 | uncertainty, port budgets, derates | 21/60/8 ps, 290/320 ps, 1.0 ns | as specified | sign-off sdc |
 | modes | func and shift | both timed at SS, TT, FF | sign-off corners |
-| `scan_en` settling | 5.0 ns budget, 10 ns shift | +4,058 ps setup, +81.4 ps hold, 28,625 pins | `make check_scan_enable` |
+| `scan_en` settling | 5.0 ns budget, 10 ns shift | +4,138 ps setup, +84.9 ps hold, 28,625 pins | `make check_scan_enable` |
 | full scan, 16 chains | every chain shifts | 14 × 1,869 + 1,866 + 209 flops, pass | `make scan_sim` |
 | clock gating | throughout | 384 clock gates | synthesis |
-| SLVT share of instances | ≤ 25% | 11.6% | `make check_final` |
-| outline, L at 1.1:1 with notch | 62% of the L, release 1.0's box | 346.03 × 314.28 µm, 61.10% | `make check_floorplan`, sign-off goals |
+| SLVT share of instances | ≤ 25% | 19.3% | `make check_final` |
+| outline, L at 1.1:1 with notch | 62% of the L, release 1.0's box | 346.03 × 314.28 µm, 61.17% | `make check_floorplan`, sign-off goals |
 | abstract | L, nothing past the outline | overlap shape of the L, 0 shapes outside | `make check_abstract` |
-| pin edges | trace west, rows south, AHB and irq north | pass | `make check_floorplan`, `make check_abstract` |
+| pin edges | trace west, rows south, AHB and irq north | pass, every pin where release 1.3 has it | `make check_floorplan`, `make check_abstract`, run route_13 |
 | layers | M1 to M7, no shape above M7 in the GDS | pass | sign-off routing, `make check_layers` |
 | grid share of tracks | M7 ≤ 30%, M6 ≤ 20% | 21.0%, 15.4% | `make grid_tracks` |
-| static IR drop, 5 mW a macro | ≤ 3% a rail | VDD 1.53%, VSS 1.63%, fed every 100 µm | sign-off ir, `make check_power_feed` |
-| SRAM paths, view scaled to SS and FF | setup ≥ 0, hold ≥ 6 ps | +231.4 ps setup, +16.1 ps hold | `make macro_bound` |
+| static IR drop, 5 mW a macro | ≤ 3% a rail | VDD 1.69%, VSS 1.89%, fed every 100 µm | sign-off ir, `make check_power_feed` |
+| SRAM paths, view scaled to SS and FF | setup ≥ 0, hold ≥ 6 ps | +92.1 ps setup, +17.5 ps hold | `make macro_bound` |
 | chunk rate | ≤ 6,400 cycles | 6,224 | sign-off goals (workload run) |
-| instances | about 85,000 | 95,011, of them 1,008 spare cells | sign-off placement |
+| instances | about 85,000 | 96,572, of them 1,008 spare cells (open) | sign-off placement |
 | SRAM macros | 24 | 24 | sign-off macros |
 | DRC, LVS | no class beyond a stock block's | pass | sign-off drc, lvs |
 | coverage | 90% lines and branches | 100%, 100% | sign-off coverage |
 | mutants | 85% all, 70% control | 86.7%, 90% | sign-off mutants |
-| clock tree, core_clk at SS | | 350 ps, 25.0 ps skew; 1,757 hold buffers | sign-off clocks; runs route_09, grade_01 |
-| power on the workload run | | 233 mW (214 mW macros) | sign-off power |
-| leakage by Vt class, SS / TT / FF | | 5.04 / 3.34 / 3.24 mW | `make leakage` on route_09 |
-| timing views against the routed block | ≤ 2 ps | 0.19 ps | `make check_timing_model` |
+| clock tree, core_clk at SS | | 368.9 ps, 44.9 ps skew; 1,585 hold buffers | sign-off clocks; run route_13 |
+| power on the workload run at 1.60 GHz | | 250 mW (227 mW macros) | sign-off power |
+| leakage by Vt class, SS / TT / FF | | 5.53 / 3.42 / 3.29 mW | `flow/leakage.tcl` on route_16 |
+| timing views against the routed block | ≤ 2 ps | 0.12 ps | `make check_timing_model` |
 
 Every path through an SRAM rests on its typical-only timing view, and
 `make macro_bound` gives the bound above for it.
 
 ## Open
 
-`signoff/pending` lists what is not met:
+`tb/pending`, the one list of open items, holds:
 
-- instances: 95,011 placed in release 1.3, of them 1,008 spare cells, so
-  94,003 without the spares, against the specification's about 85,000.
-  Release 1.2 recovered 6,174 of release 1.0's 99,922 (runs rtl_01 and
-  place_02), and release 1.3's hold aim took about 200 hold buffers back. Most
-  of the rest is the network, about 40,000 cells, and some 21,000 inverters on
-  the flops' inverting outputs, which synthesis cannot absorb while sign-off
-  pairs every register with the RTL by name (run synth_02, Cavern-MTS plan,
-  section Measured size).
+- instances: 96,572 placed in release 1.5, of them 1,008 spare cells,
+  against the specification's about 85,000 and release 1.3's 94,003 without
+  spares. At 625 ps synthesis gave 196 more cells, the timing repairs about
+  1,540 more and hold repair 172 fewer. Release 1.2 recovered 6,174 of release 1.0's 99,922 (runs rtl_01 and
+  place_02). Most of the rest is the network, about 40,000 cells, and some
+  21,000 inverters on the flops' inverting outputs, which synthesis cannot
+  absorb while sign-off pairs every register with the RTL by name (run
+  synth_02, Cavern-MTS plan, section Measured size).
+- the hold goal of 6 ps for flat top-level timing: sign-off run 11 read
+  +5.5 ps at FF from `scan_in[11]` to the SI pin of a network stage register,
+  in both modes, where the flow's own fast-corner session read no hold slack
+  under +7.0 ps. From route_14 on some chains start far from their `scan_in`
+  pin, and the two readings of that path differ by more than the hold stage's
+  1 ps of margin. The difference was not traced further, and a full sign-off
+  after a fix (about three hours here) did not fit in the session (design
+  review row R56).
 
-Release 1.3 keeps 6 ps of hold for the top level's flat timing, which sign-off
-now holds as a goal. The spare mix has one four-input gate of each sense a
-group, so a wide zero test such as release 1.4's spreads over six groups (run
-eco_02).
+Also open, without a sign-off item:
+
+- The setup margin at 625 ps is +8.1 ps, held by the compare and select of
+  two ways' heads into the merge tree's leaf nodes. It is less than the 11 ps
+  between the two finished layouts at 625 ps (route_11 and route_16), which
+  the plan names as the condition for a change inside the cycle in the RTL.
+  That change, and a tree that hangs each leaf node's clock gate on one branch
+  with its ways' head gates (design review row R54, 529 hold buffers on those
+  registers), would buy more. Neither was made in release 1.5.
+
+## Release 1.5
+
+Release 1.5 is the 1.60 GHz speed grade (625 ps at SS), with release 1.4's
+null closing beat in the sources. Every other limit is release 1.3's: the
+uncertainty, the port budgets in ps, the fabric and shift clocks, the chunk
+time, the SLVT share, the outline, the pins, the grid, the IR limit, the spare
+groups and the 6 ps hold goal. The core period is set once
+(`constraints/core_period.sdc`), and the reset pin's and the crossings'
+bounds of one core cycle follow it. `make bench` runs every bench run at
+0.625 ns and the reset and crossing runs again at 0.714 ns, since the layout
+also serves the 1.40 GHz grade.
+
+The flow at 625 ps alone missed by 45 ps after the clock tree (run route_10).
+Each clock gate is now placed at the middle of its registers (route_11), the
+west pins stand where release 1.3 put them (route_13), a scan chain runs
+toward its `scan_out` pin (route_14), a soft blockage clears the notch corner
+for routing (route_15), and the repair on global routes aims 10 ps past zero
+(route_16). Putting the network's clock gates on one leaf was tried and not
+kept (route_12). No RTL change was made for timing, and every cycle stays as release
+1.3 has it. Design review rows R45 to R56 and the run records give the
+details, and the plan's section Speed grade at 1.6 GHz says what was done.
+
+| figure | release 1.3 (run 9) | release 1.5 (run 11) |
+|---|---|---|
+| verdict | SIGNOFF PASS, 28 checks | SIGNOFF FAIL, 27 checks passed, hold goal missed |
+| core_clk period | 714 ps | 625 ps |
+| setup, func SS / hold, worst of both modes and all corners | +55.0 ps / +7.1 ps | +8.1 ps / +5.5 ps |
+| SLVT share | 11.6% | 19.3% |
+| instances, of them spares | 95,011, 1,008 | 96,572, 1,008 |
+| hold buffers (cells named by hold repair) | 1,757 | 1,585 |
+| cell area, placed | 17,290 µm² | 17,463 µm² |
+| core_clk insertion and skew at SS | 349.9 ps, 25.0 ps | 368.9 ps, 44.9 ps |
+| power on the workload (leakage) | 232.83 mW at 1.40 GHz (3.37 mW) | 249.95 mW at 1.60 GHz (3.47 mW) |
+| leakage at SS / TT / FF, by `flow/leakage.tcl` | 5.04 / 3.34 / 3.24 mW | 5.53 / 3.42 / 3.29 mW |
+| IR drop, VDD / VSS | 1.53% / 1.63% | 1.69% / 1.89% |
+| chunk time | 6,224 cycles | 6,224 cycles |
+
+Sign-off run 11 reads +8.1 ps of setup at SS in func mode (the flow read
++7.7 ps), on the leaf nodes' head registers of the merge tree. More margin
+would come from computing a leaf node's next head for either way's win with
+the compare selecting at the last gate, and from one branch of the tree for
+each leaf node's clock gate and its ways' head gates, which would also return
+most of the 529 hold buffers on those registers (design review row R54). The
+core clock tree's skew grew from 25.0 to 44.9 ps at SS with the clock gates at
+their registers, and evening out the branches of the leaf nodes and the ways
+would buy margin on the same paths. The make took 29 minutes and the sign-off
+138 minutes (its exceptions check alone 61 minutes), and the final DEF and GDS
+have the SHA-256 in `runs/signoff_11.sha256` (run record signoff_11).
+
+## Rebuilding releases 1.3 and 1.4
+
+The sources of release 1.5 no longer build the earlier layouts. Both are
+rebuilt by `make signoff` at commit `62a3f04`, the commit that sign-off runs 9
+and 10 built: its final DEF and GDS of release 1.3 must match
+`runs/signoff_08.sha256`, and those of release 1.4's metal change (under
+`build/eco`) `runs/signoff_10.sha256`.
 
 ## Release 1.4
 
 Release 1.4 lets a trace source close a chunk with a null closing beat, a beat
 with `tkeep` all zero and `tlast` high, which ends the chunk with no record and
-no error (Cavern-MTS interface, section Trace input). It is made as a
-metal-only ECO on release 1.3's final layout, from its spare cells. The sources
-of release 1.3 stay as they are, the change to RTL, model and testbench is a
-patch in `eco/` that make applies to a copy, and the ECO script runs on release
-1.3's database, rebuilt by make and checked against the SHA-256 of sign-off run
-8. Design review row R44, `eco/README.rst` and runs eco_01 and eco_02 give the
-details, and `tools/README.rst` the tools of each step.
-
-The change takes 24 spare gates from six groups next to the trace input and
-routes its 73 nets again with every other net held. It adds, removes, resizes
-and moves no cell, fill included. The planned patch, a zero test of the lower
-half gated by `tlast`, would have changed nothing on its own: release 1.3's
-netlist has no net for a zero lower half, so each entry's 16 lower bits are
-tested from their flops and the upper half and `tlast` come from the
-`0000_FFFF` decode's own terms.
-
-**Signed off** by sign-off run 10, the second half of the clean `make signoff`
-of commit `62a3f04` whose first half, run 9, signed off release 1.3 again with
-the SHA-256 of run 8. The change's build checks that SHA-256 before it starts.
-
-| figure | release 1.3 (run 9) | release 1.4 (run 10) |
-|---|---|---|
-| verdict | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 29 checks |
-| frozen: base layers, placement, pins, pin order, outline, clock tree | | 0 changes each |
-| cells added, removed, resized, moved; nets routed again | | 0, 0, 0, 0; 73 (goals: 0 and at most 73) |
-| setup, func SS / hold, worst of both modes and all corners | +55.0 ps / +7.1 ps | +55.0 ps / +7.1 ps |
-| IR drop, VDD / VSS | 1.53% / 1.63% | 1.53% / 1.63% |
-| power on the workload (leakage) | 232.83 mW (3.37 mW) | 232.84 mW (3.37 mW) |
-| instances, of them spares | 95,011, 1,008 | 95,011, 1,008 (24 in use) |
-| bench on the patched copy, coverage, mutants | | 16 items, 100% / 100%, 86.7% / 90% |
-| chunk time | 6,224 cycles | 6,224 cycles |
-
-The whole make took 3 hours 45 minutes: the build and checks 28 minutes, run
-9 89 minutes, the change 5 minutes and run 10 103 minutes (run records
-signoff_09 and signoff_10). The change's final DEF and GDS have the SHA-256
-in `runs/signoff_10.sha256`. Before the sign-off, `make eco-function` passed
-on the patched copy (13 bench runs, the access count run and 8 cases, also in
-`make ci`), and `make eco-checks` passed the spare and hand-off checks on the
-change, with the patch's own paths at +69.7 ps of setup and +20.5 ps of hold
-(run eco_02).
+no error (Cavern-MTS interface, section Trace input). It was made as a
+metal-only ECO on release 1.3's final layout, from 24 of its spare gates in
+six groups, with 73 nets routed again and no cell added, removed, resized or
+moved, and signed off by sign-off run 10 (SIGNOFF PASS, 29 checks, the frozen
+table unchanged, +55.0 ps and +7.1 ps as release 1.3). Until release 1.5 the
+function change was kept as patches applied to a copy of the sources. Release
+1.5 holds it in the RTL, testbench and model, and the change's lists, their
+generator and its design are kept with run eco_02 (`runs/eco_02`). The stages
+that made it remain the flow's metal-only change (`flow/metal/README.rst`).
+Design review row R44 and runs eco_01 and eco_02 give the details.
 
 ## Speed grade at 1.6 GHz
 
-Run grade_01 timed release 1.3's layout at 625 ps as sign-off times it (`make
-grade`): it misses by 34.0 ps at 206 endpoints, in the merger's paths behind
-the tree's pop, the network stages, the trace input, the refill requests and
-clock gate enables, with 26 to 43 ps of clock variation on each path between
-flops. The flow run again at 625 ps on the same netlist (`make grade_flow`)
-closed it at +17.8 ps with 19.7% SLVT, but that layout was not signed off.
-The Cavern-MTS plan, section Speed grade at 1.6 GHz, gives the fix for each
-class, its cost in cycles and instances, and the order to try them.
+Run grade_01 timed release 1.3's layout at 625 ps as sign-off times it: it
+misses by 34.0 ps at 206 endpoints, in the merger's paths behind the tree's
+pop, the network stages, the trace input, the refill requests and clock gate
+enables. The Cavern-MTS plan, section Speed grade at 1.6 GHz, gives the fix
+for each class, its cost, the order to try them, and what release 1.5 did.
+`make grade` now times the finished layout at another period (714 ps by
+default, the 1.40 GHz grade).
 
 ## Release 1.3
 
@@ -257,7 +295,7 @@ Release 1.0 is the block as sign-off run 4 judged it: the RTL of commit
 - `doc/integration.rst`: what the chip team needs to place the block
 - `doc/handoff.rst`: the hand-off views and their checks
 - `doc/design_review.rst`: the review table
-- `eco/README.rst`: the function change of release 1.4 (the null closing beat), kept as a patch that make applies to a copy
+- `flow/metal/README.rst`: the flow's metal-only change, and `runs/eco_02/README.rst`: release 1.4's change made with it
 - `runs/`: the run table (`runs/runs.csv`), the sign-off figures (`runs/signoff.csv`) and a record of each run that decided something
 - `tools/README.rst`: the synthesis, layout, simulation and equivalence tools, their versions and which one runs each step
 
@@ -272,32 +310,30 @@ committed.
 |---|---|
 | `make ci` | the test command, run by CI (`.ci/run`) |
 | `make` | synthesis, floorplan, grid, scan, placement, clock tree, routing, ECO, GDS, hand-off views, the picture, the SRAM timing bound and the own checks |
-| `make signoff` | the above, then `check_final`, `check_scan_enable`, `check_power_feed`, `check_spares`, `xcheck`, `model`, `bench`, `eco-function`, `eco-synth` and `signoff run signoff/cavern_mts.toml`; then release 1.4's change on that layout (`eco-checks`) and `signoff run signoff/cavern_mts_eco.toml` (`SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`) |
-| `make bench`, `make model`, `make xcheck` | the testbench runs with the SRAM access count run (`make access_count` alone), the reference model on `tests/cases`, the four-state reset check |
-| `make eco-function`, `make eco-synth` | the patch of release 1.4 applied to a copy in `build/eco/src`, then the model, the four-state check and the bench on the copy; synthesis of the copy to `build/eco/synth.v` |
-| `make eco-layout`, `make eco-checks` | release 1.4's metal change on release 1.3's rebuilt layout (it starts only if the DEF and GDS have the SHA-256 of `runs/signoff_08.sha256`), and its hand-off, spare and hand-off checks under `build/eco` |
-| `make check_spares`, `make leakage`, `make leakage_trial` | the spare cells of the final layout against placement and `flow/spares_used.txt`, leakage by Vt class at SS, TT and FF, and the SLVT to LVT recovery tried on a copy |
+| `make signoff` | the above, then `check_final`, `check_scan_enable`, `check_power_feed`, `check_spares`, `xcheck`, `model`, `bench` and `signoff run signoff/cavern_mts_1600.toml` (`SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`) |
+| `make bench`, `make model`, `make xcheck` | the testbench runs at 0.625 ns with the SRAM access count run (`make access_count` alone), and the register, reset and crossing runs again at 0.714 ns (`make bench_1400`); the reference model on `tests/cases`; the four-state reset check |
+| `make metal-layout`, `make metal-checks` | a metal-only change on the rebuilt layout from the change's lists (`METAL_SPARES_USED`, `METAL_REWIRED`, `METAL_BASE_RECORD`), and its hand-off, spare and hand-off checks under `build/metal` |
+| `make check_spares`, `make leakage`, `make leakage_trial` | the spare cells of the final layout against placement's list and `flow/spares_used.txt`, leakage by Vt class at SS, TT and FF, and the SLVT to LVT recovery tried on a copy |
 | `make scan_sim`, `make check_final`, `make layout-equiv` | scan shift through every chain, the landing check of the routed layout, equivalence of a layout netlist with the RTL |
 | `make handoff`, `make handoff_checks` | GDS, LEF, Liberty at slow, typical and fast, netlist, SPEF per corner, SDC per mode and the layer restriction script under `build/cavern_mts/handoff`, and the checks of the abstract, the timing views and the layer restriction |
 | `make clock_classes`, `make clock_report` | hold repair and near setup misses by path class, and core_clk insertion, skew and hold buffers per stage of the routed block |
 | `make macro_bound`, `make check_scan_enable` | SRAM paths re-timed with the macro's view scaled to SS and FF, and `scan_en` timed to every SE pin at every corner |
 | `make power_feed`, `make check_power_feed`, `make -j4 feed_study` | the feed points of the sign-off's IR check from the final DEF, the check that they match the layout, and the IR check for each feed of run feed_01 |
-| `make grade`, `make grade_flow` | the final layout and its placement timed at another core period (`GRADE_PERIOD`, 625 ps by default) with failing endpoints by unit and register, and the flow run again at that period in `build/cavern_mts/grade_625` |
+| `make grade`, `make grade_flow` | the final layout and its placement timed at another core period (`GRADE_PERIOD`, 714 ps by default) with failing endpoints by unit and register, and the flow run again at that period in `build/cavern_mts/grade_714` |
 | `make unit-counts`, `make cell_classes`, `make readme_picture` | the cell count by unit for the plan, cells by class at synthesis, placement and the end, and the picture above |
 
 `make ci` runs three groups side by side: the sign-off command's lock, design,
-bench, coverage and mutant checks; the reference model, the four-state check,
-the SRAM access count run and `eco-function`; and the flow at full size through routing and
-GDS with the own checks, `check_final` (legal placement, connected supplies, routed nets, SLVT share,
-and no router marker or negative slack that `signoff/pending` does not list),
-`check_scan_enable`, `check_power_feed`, `check_spares`, the abstract and layer restriction
-checks, equivalence of the final netlist
-with the RTL, `signoff run --early` on the placed design, and release 1.4's
-change with `eco-checks`. The picture and
-the timing views are left to `make`. On this machine `make ci` (`.ci/run`)
-took 24 minutes from a clean clone of commit `0b1f8f2` (the flow, RTL and
-scripts of releases 1.3 and 1.4) with an empty `HOME`, release 1.4's change
-included.
+bench, coverage and mutant checks; the reference model, the four-state check
+and `make bench` with the SRAM access count run and the runs at 0.714 ns; and
+the flow at full size through routing and GDS with the own checks,
+`check_final` (legal placement, connected supplies, routed nets, SLVT share,
+and no router marker or negative slack that `tb/pending` does not list under
+the configuration's name), `check_scan_enable`, `check_power_feed`,
+`check_spares`, the abstract and layer restriction checks, equivalence of the
+final netlist with the RTL and `signoff run --early` on the placed design. The
+picture and the timing views are left to `make`. On this machine `make ci` (`.ci/run`) took 38 minutes
+from a clean clone of commit `7f85a42` with an empty `HOME`, beside sign-off
+run 11.
 
 ## RTL freeze
 
@@ -305,6 +341,8 @@ The RTL was frozen at commit `df03353` after the first full pass. One change
 followed, with its reason in the commit: the continuity stages count toward
 `CORE_BUSY` (`0e4ca08`). Release 1.2 made two more, each with its reason from
 the area report: one head register in each merge tree node (`8e3c214`) and a
-run writer that copies only the last pair of ranks (`0e66584`). The outline is fixed at 62% of the L from the
+run writer that copies only the last pair of ranks (`0e66584`). Release 1.5
+took release 1.4's null closing beat into `mts_trace_in` (`f9eebf9`, design
+review row R44). The outline is fixed at 62% of the L from the
 freeze's measured areas (Cavern-MTS plan, section Status), and later RTL
 changes need a reason from a report, a review or a failing test.
