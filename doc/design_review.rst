@@ -290,9 +290,9 @@ Every row stays open until the test or run in its last column has passed.
      - The floorplan places every west pin from a list written from release 1.3's final DEF and stops on a port that the list misses. All 674 signal pins stand where route_09 has them.
      - run route_13; the pin order in the hand-off LEF against route_09's
    * - R56
-     - Sign-off run 11 read +5.5 ps of hold at FF from ``scan_in[11]`` to a network stage register's SI pin, under the 6 ps goal for the top level's flat timing, where the flow's fast-corner hold stage read no slack under +7.0 ps. Since route_14 some chains start far from their ``scan_in`` pin.
+     - Sign-off run 11 read +5.5 ps of hold at FF from ``scan_in[11]`` to a network stage register's SI pin, under the 6 ps goal for the top level's flat timing. Sign-off counts the port's budget from ``u_trace_in.g_pair[5].odd_key[0]``, whose clock arrives 18 ps before the mean at FF, while the flow's fast-corner hold stage picks its reference at that corner alone and read no hold slack under +7.0 ps.
      - high
-     - Open. The hold stage's aim on input ports must cover the difference between the two readings of long port wires, or the ECO stage must pad that path, and the layout needs a full sign-off again.
+     - Open. The hold stage must judge input ports against the reference that sign-off picks from both corners, or aim past the spread of the port registers, and the layout needs a full sign-off again.
      - sign-off run 11 (record signoff_11); ``tb/pending``
 
 Status

@@ -25,7 +25,7 @@ The missed goal and the worst hold path, the same in both modes::
     fail hold_slack_ns | 0.005487 (at least 0.006)
     pass hold/func/FF | 0.005487 ns (at least 0), scan_in[11] to u_bitonic.g_level[3].g_step[0].stage_keys[322]$_DFF_P_/SI
 
-The flow's own fast-corner hold stage, on the same database with OpenROAD's SPEF, read no hold slack under +7.0 ps. From route_14 on, a chain whose last flop lay east of its first is stitched the other way, so some chains now start far from their ``scan_in`` pin on the west edge. The path from ``scan_in[11]`` is such a case, and the two readings of it differ by more than the hold stage's 1 ps of margin. This was not traced further in the session. A fix (a hold aim on the input ports that covers the difference, or a buffer on that port's path in the ECO stage) needs a new layout and a full sign-off, which did not fit, so the goal stays open in ``tb/pending``.
+The data path is short (an input buffer and a slew buffer, 52 ps), and the capture register hangs on the network's gated branch, 33.5 ps after the reference. Sign-off counts the port's budget from ``u_trace_in.g_pair[5].odd_key[0]``, the register nearest the mean at both corners, whose clock arrives at 208.9 ps at FF, 18 ps before the mean of 227.2 ps. The flow's hold stage times the fast corner alone, so its reference register is the one nearest the mean at that corner, and it read no hold slack under +7.0 ps. The hold stage took this choice after run hold_01, where a reference picked with both corners loaded read input hold 7.6 ps worse than sign-off. On route_09 the two agreed; on route_16 they do not, and the hold stage's 1 ps over the goal did not cover it. A fix needs the hold stage to judge input ports against sign-off's reference, or a hold aim on input ports that covers the port registers' spread, and then a new layout and a full sign-off, which did not fit in the session. The goal stays open in ``tb/pending``.
 
 .. list-table::
    :header-rows: 1

@@ -80,13 +80,13 @@ Every path through an SRAM rests on its typical-only timing view, and
   absorb while sign-off pairs every register with the RTL by name (run
   synth_02, Cavern-MTS plan, section Measured size).
 - the hold goal of 6 ps for flat top-level timing: sign-off run 11 read
-  +5.5 ps at FF from `scan_in[11]` to the SI pin of a network stage register,
-  in both modes, where the flow's own fast-corner session read no hold slack
-  under +7.0 ps. From route_14 on some chains start far from their `scan_in`
-  pin, and the two readings of that path differ by more than the hold stage's
-  1 ps of margin. The difference was not traced further, and a full sign-off
-  after a fix (about three hours here) did not fit in the session (design
-  review row R56).
+  +5.5 ps at FF from `scan_in[11]` through two buffers to the SI pin of a
+  network stage register, in both modes. Sign-off counts that port's budget
+  from a trace input register whose clock arrives 18 ps before the mean at
+  FF, while the flow's fast-corner hold stage picks its reference register at
+  that corner alone and read no hold slack under +7.0 ps. A fix and a full
+  sign-off (about three hours here) did not fit in the session (design review
+  row R56).
 
 Also open, without a sign-off item:
 
