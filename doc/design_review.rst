@@ -309,3 +309,5 @@ R38 stays partly open. Sign-off run 6 passed release 1.2 (route_07) with the loc
 R39 to R43 are closed by the runs and checks named in their rows, on route_09, the layout of release 1.3: sign-off run 8 passed with the hold goal (+7.1 ps), ``make macro_bound`` kept +16.1 ps, ``make handoff_checks`` passed on its views, and ``check_spares`` and the ``access_count`` run passed in the same ``make signoff``. Sign-off run 7 on route_08 had failed the hold goal by 0.033 ps, which R39's last fix mends.
 
 R44 is closed by sign-off run 10, the sign-off of ``signoff/cavern_mts_eco.toml`` in the clean ``make signoff`` of commit ``62a3f04``, whose first half (run 9) signed off release 1.3 again with run 8's SHA-256. It ended in SIGNOFF PASS with 29 checks: the frozen table unchanged on every item, no cell added, removed, resized or moved, 73 nets routed again, setup +55.0 ps and hold +7.1 ps as in release 1.3, IR drop 1.53% and 1.63%, 232.84 mW, 95,011 instances, and the patched bench, coverage and mutants passing.
+
+R45 to R53 and R55 are closed by the checks and runs in their rows, on route_16, the layout of release 1.5: ``signoff lock`` and the CI run of commit ``7f85a42`` passed, ``make bench`` passed at both periods, ``check_final`` was seen passing and failing on its pending row, ``check_spares`` was seen failing on each bad input (run spares_02), and all 674 signal pins and the LEF's pin order equal route_09's. Sign-off run 11 passed every check of route_16 but its hold goal. R54 and R56 stay open: the leaf nodes' hold buffers and the flow's reading of hold at the input ports, which left that goal 0.5 ps short at ``scan_in[11]``.
