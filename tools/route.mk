@@ -18,7 +18,7 @@ $(LAYOUT_DIR)/8_eco.odb: $(LAYOUT_DIR)/7_route.odb flow/eco.tcl $(LATE_SHARED)
 	$(call layout_stage,flow/eco.tcl,8_eco)
 	cat $(LAYOUT_DIR)/reports/8_eco_summary.txt
 
-$(LAYOUT_DIR)/8_hold.odb: $(LAYOUT_DIR)/8_eco.odb flow/hold.tcl $(LATE_SHARED)
+$(LAYOUT_DIR)/8_hold.odb: $(LAYOUT_DIR)/8_eco.odb flow/hold.tcl flow/hold_timer.tcl $(SDC_FILES) $(LATE_SHARED)
 	$(call layout_stage,flow/hold.tcl,8_hold)
 	cat $(LAYOUT_DIR)/reports/8_hold_summary.txt
 
