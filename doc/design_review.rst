@@ -290,10 +290,25 @@ Every row stays open until the test or run in its last column has passed.
      - The floorplan places every west pin from a list written from release 1.3's final DEF and stops on a port that the list misses. All 674 signal pins stand where route_09 has them.
      - run route_13; the pin order in the hand-off LEF against route_09's
    * - R56
-     - Sign-off run 11 read +5.5 ps of hold at FF from ``scan_in[11]`` to a network stage register's SI pin, under the 6 ps goal for the top level's flat timing. Sign-off counts the port's budget from ``u_trace_in.g_pair[5].odd_key[0]``, whose clock arrives 18 ps before the mean at FF, while the flow's fast-corner hold stage picks its reference at that corner alone and read no hold slack under +7.0 ps.
+     - Sign-off run 11 read +5.5 ps of hold at FF from ``scan_in[11]`` to a network stage register's SI pin, under the 6 ps goal for the top level's flat timing, where the flow's fast-corner hold stage had read no hold slack under +7.0 ps. Run hold_02 found the cause: the helper that the constraints source takes another branch in the place-and-route tool than in sign-off's timer, the two means differ by 0.07 ps, and each picks a different register at its mean; their early arrivals differ by 2.1 ps, and input hold counts from the reference's early arrival. (The first account, a reference picked at both corners 18 ps before the mean, was wrong: sign-off reads one corner at a time, and 18 ps is that register's half spread.)
      - high
-     - Open. The hold stage must judge input ports against the reference that sign-off picks from both corners, or aim past the spread of the port registers, and the layout needs a full sign-off again.
-     - sign-off run 11 (record signoff_11); ``tb/pending``
+     - The hold stage reads each mode's constraints as OpenROAD's timer writes them on the stage's own DEF and SPEF, so it names sign-off's register (+5.4 ps at ``scan_in[11]`` on route_16, sign-off +5.5), repairs func and shift in turn, and repairs inputs against the earliest register of the timer's near tie. Route_17 is route_16 with that stage.
+     - run hold_02 (route_16, route_17); sign-off run 12
+   * - R57
+     - The plan for release 1.5's sign-off first put the hold miss down to a reference picked at both corners, and allowed only loading other corners in the hold stage as a fix, which does not fit sign-off's one-corner sessions or run hold_01.
+     - high
+     - The cause was found by three readings that differ in one thing each (the timer as sign-off loads it, the place-and-route tool with the same inputs, the hold stage as it was), and the fix went where they part.
+     - run hold_02
+   * - R58
+     - Repairing at every corner in one session changes the reference register the stage must match, and a wider hold aim in a stage that does not see setup at SS could take a port path to a failure that only sign-off shows.
+     - medium
+     - The stage repairs at FF alone, once a mode, and times setup at SS in OpenROAD on its input and its result; it fails if an end of a register path under 60 ps loses more than 1 ps or a port path falls under +10 ps. Its first trial on route_17 stopped on that bar when the rule still covered port paths.
+     - run hold_02 (route_17 and its first trial)
+   * - R59
+     - A change in a file that the clock tree, route and ECO stages also list reruns them, so a sign-off run could judge another layout than the one the hold stage was tried on.
+     - medium
+     - The change stays in ``flow/hold.tcl`` and ``flow/hold_timer.tcl``, which only the hold rule lists. Route_17's stage log shows only the hold and finishing stages, and its ``8_eco.def`` has route_16's SHA-256, which sign-off run 12's record compares.
+     - run hold_02; sign-off run 12
 
 Status
 ------

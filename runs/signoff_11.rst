@@ -25,7 +25,7 @@ The missed goal and the worst hold path, the same in both modes::
     fail hold_slack_ns | 0.005487 (at least 0.006)
     pass hold/func/FF | 0.005487 ns (at least 0), scan_in[11] to u_bitonic.g_level[3].g_step[0].stage_keys[322]$_DFF_P_/SI
 
-The data path is short (an input buffer and a slew buffer, 52 ps), and the capture register hangs on the network's gated branch, 33.5 ps after the reference. Sign-off counts the port's budget from ``u_trace_in.g_pair[5].odd_key[0]``, the register nearest the mean at both corners, whose clock arrives at 208.9 ps at FF, 18 ps before the mean of 227.2 ps. The flow's hold stage times the fast corner alone, so its reference register is the one nearest the mean at that corner, and it read no hold slack under +7.0 ps. The hold stage took this choice after run hold_01, where a reference picked with both corners loaded read input hold 7.6 ps worse than sign-off. On route_09 the two agreed; on route_16 they do not, and the hold stage's 1 ps over the goal did not cover it. A fix needs the hold stage to judge input ports against sign-off's reference, or a hold aim on input ports that covers the port registers' spread, and then a new layout and a full sign-off, which did not fit in the session. The goal stays open in ``tb/pending``.
+The data path is short (an input buffer and a slew buffer, 52 ps), and the capture register hangs on the network's gated branch, 33.5 ps after the reference. Sign-off counts the port's budget from ``u_trace_in.g_pair[5].odd_key[0]``, the register nearest the mean at both corners, whose clock arrives at 208.9 ps at FF, 18 ps before the mean of 227.2 ps. [Corrected by run hold_02: sign-off picks this register at FF alone, and by the midpoint of its early and late arrival it stands at the mean; 208.9 ps is its early arrival, which every register has some 16 to 18 ps before its midpoint. The flow's hold stage, in the place-and-route tool, picked another register at the mean whose early arrival is 2.1 ps later, and so read the input 2.2 ps better. The sentences below that speak of both corners are wrong.] The flow's hold stage times the fast corner alone, so its reference register is the one nearest the mean at that corner, and it read no hold slack under +7.0 ps. The hold stage took this choice after run hold_01, where a reference picked with both corners loaded read input hold 7.6 ps worse than sign-off. On route_09 the two agreed; on route_16 they do not, and the hold stage's 1 ps over the goal did not cover it. A fix needs the hold stage to judge input ports against sign-off's reference, or a hold aim on input ports that covers the port registers' spread, and then a new layout and a full sign-off, which did not fit in the session. The goal stays open in ``tb/pending``.
 
 .. list-table::
    :header-rows: 1
