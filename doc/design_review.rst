@@ -293,7 +293,7 @@ Every row stays open until the test or run in its last column has passed.
      - Sign-off run 11 read +5.5 ps of hold at FF from ``scan_in[11]`` to a network stage register's SI pin, under the 6 ps goal for the top level's flat timing, where the flow's fast-corner hold stage had read no hold slack under +7.0 ps. Run hold_02 found the cause: the helper that the constraints source takes another branch in the place-and-route tool than in sign-off's timer, the two means differ by 0.07 ps, and each picks a different register at its mean; their early arrivals differ by 2.1 ps, and input hold counts from the reference's early arrival. (The first account, a reference picked at both corners 18 ps before the mean, was wrong: sign-off reads one corner at a time, and 18 ps is that register's half spread.)
      - high
      - The hold stage reads each mode's constraints as OpenROAD's timer writes them on the stage's own DEF and SPEF, so it names sign-off's register (+5.4 ps at ``scan_in[11]`` on route_16, sign-off +5.5), repairs func and shift in turn, and repairs inputs against the earliest register of the timer's near tie. Route_17 is route_16 with that stage.
-     - run hold_02 (route_16, route_17); sign-off run 12
+     - run hold_02 (route_16, route_17); sign-off run 12 (SIGNOFF PASS, +7.0 ps at FF)
    * - R57
      - The plan for release 1.5's sign-off first put the hold miss down to a reference picked at both corners, and allowed only loading other corners in the hold stage as a fix, which does not fit sign-off's one-corner sessions or run hold_01.
      - high
@@ -325,4 +325,6 @@ R39 to R43 are closed by the runs and checks named in their rows, on route_09, t
 
 R44 is closed by sign-off run 10, the sign-off of ``signoff/cavern_mts_eco.toml`` in the clean ``make signoff`` of commit ``62a3f04``, whose first half (run 9) signed off release 1.3 again with run 8's SHA-256. It ended in SIGNOFF PASS with 29 checks: the frozen table unchanged on every item, no cell added, removed, resized or moved, 73 nets routed again, setup +55.0 ps and hold +7.1 ps as in release 1.3, IR drop 1.53% and 1.63%, 232.84 mW, 95,011 instances, and the patched bench, coverage and mutants passing.
 
-R45 to R53 and R55 are closed by the checks and runs in their rows, on route_16, the layout of release 1.5: ``signoff lock`` and the CI run of commit ``7f85a42`` passed, ``make bench`` passed at both periods, ``check_final`` was seen passing and failing on its pending row, ``check_spares`` was seen failing on each bad input (run spares_02), and all 674 signal pins and the LEF's pin order equal route_09's. Sign-off run 11 passed every check of route_16 but its hold goal. R54 and R56 stay open: the leaf nodes' hold buffers and the flow's reading of hold at the input ports, which left that goal 0.5 ps short at ``scan_in[11]``.
+R45 to R53 and R55 are closed by the checks and runs in their rows, on route_16, the layout of release 1.5: ``signoff lock`` and the CI run of commit ``7f85a42`` passed, ``make bench`` passed at both periods, ``check_final`` was seen passing and failing on its pending row, ``check_spares`` was seen failing on each bad input (run spares_02), and all 674 signal pins and the LEF's pin order equal route_09's. Sign-off run 11 passed every check of route_16 but its hold goal. R54 stays open: the leaf nodes' hold buffers.
+
+R56 to R59 are closed by run hold_02 and sign-off run 12. Run hold_02's three readings placed the hold miss in the helper's branch, and route_17 (the hold and finishing stages on route_16's ECO layout, ``8_eco.def`` with route_16's SHA-256) read +7.0 ps at FF with the hold stage's setup bar passing. Sign-off run 12, a clean ``make signoff`` of commit ``544d19d``, rebuilt that same final DEF and ended in SIGNOFF PASS with +7.0 ps of hold and +8.1 ps of setup, picking the reference register that the hold stage had named.

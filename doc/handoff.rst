@@ -47,7 +47,7 @@ Files
 Release 1.5
 -----------
 
-Release 1.5 is the 1.60 GHz grade of the block. ``core_clk`` runs at 625 ps instead of 714 ps, and the same layout also serves the 1.40 GHz grade. Its sources hold release 1.4's null closing beat (Cavern-MTS interface, section Trace input), and its layout is run route_16. A clean build of commit ``8d7de45`` gives the same final DEF, with the SHA-256 ``8d1b722a4de40b590a8813f2bf44772aea010c7f12f5ef061081d57b294bbd66``.
+Release 1.5 is the 1.60 GHz grade of the block. ``core_clk`` runs at 625 ps instead of 714 ps, and the same layout also serves the 1.40 GHz grade. Its sources hold release 1.4's null closing beat (Cavern-MTS interface, section Trace input), and its layout is run route_17, signed off by sign-off run 12. A clean build of commit ``544d19d`` gives the same final DEF, with the SHA-256 ``158a713dcb1664018bdbc4058b9e884c28676ab918848cb47b82842e203044c2``. Route_17 is route_16 (commit ``8d7de45``, final DEF ``8d1b722a...``) with a new hold stage, which gave one cell on ``scan_in[11]``'s path another master: against route_16 the GDS, the routed netlist, the SPEF files and the timing views are new, while the LEF abstract and both SDC files are the same files.
 
 Every file that the layout writes is new: the GDS, the LEF abstract, the routed netlist, the three SPEF files, the three timing views and both SDC files. Both SDC files bound ``core_rst_n`` and the crossings in both directions by one core cycle, now 625 ps. What the top level has built around is unchanged. All 674 signal pins and the VDD and VSS straps stand where release 1.3 has them, the LEF lists the pins in the same order, the outline is the same, and ``restrict_layers.tcl`` is release 1.3's file with the same SHA-256. A top level that holds release 1.3 therefore keeps its floorplan and its wiring to the block, and only the block's timing has to be run again with the new files.
 

@@ -3,7 +3,7 @@ Cavern-MTS integration
 
 Cavern-MTS sorts a zkVM memory trace one chunk at a time and returns one checked row per record. It is a hard block, built flat on ASAP7 with the metal stack cut to M7, and the accelerator carries eight copies of it beside the NTT and hash engines. Every signal port is registered next to its pin, which keeps the paths at the block edge short. The ports, registers and protocols are specified in Cavern-MTS interface.
 
-Figures name the run that made them, by the names of the project's run table. Release 1.5 is the 1.60 GHz grade of the block, with ``core_clk`` at 625 ps, and the same layout also serves the 1.40 GHz grade at 714 ps. Its layout is run route_16, whose flow aims at 6 ps of hold for the top level's flat timing and which carries spare cells, on the outline of release 1.0. A clean clone of commit ``8d7de45`` rebuilds it with the same final DEF. Sign-off run 11 judged that build with the feed of the M7 straps that this page requires (see Supply) and ended in SIGNOFF FAIL: 27 checks passed, and the goal of 6 ps of hold for the top level was missed by 0.5 ps at one scan input (+5.5 ps at ``scan_in[11]``, FF, see Open items). Timing, power and drop figures on this page are run 11's, and the project's own checks are quoted on route_16, unless a figure names another run.
+Figures name the run that made them, by the names of the project's run table. Release 1.5 is the 1.60 GHz grade of the block, with ``core_clk`` at 625 ps, and the same layout also serves the 1.40 GHz grade at 714 ps. Its layout is run route_17, whose flow aims at 6 ps of hold for the top level's flat timing and which carries spare cells, on the outline of release 1.0. A clean clone of commit ``544d19d`` rebuilds it with the same final DEF. Sign-off run 12 judged that build with the feed of the M7 straps that this page requires (see Supply) and ended in SIGNOFF PASS with the goal of 6 ps of hold for the top level (+7.0 ps at FF). Route_17 is route_16 with a new hold stage, which changed one cell on ``scan_in[11]``'s path (run hold_02); sign-off run 11 of route_16 had missed the hold goal by 0.5 ps at that input. Timing, power and drop figures on this page are run 11's, which run 12 repeats to within rounding but for hold (+7.0 ps at FF, +11.2 ps at TT, +17.1 ps at SS) and the slowest output (+82.6 ps), and the project's own checks are quoted on route_16, unless a figure names another run; run hold_02 ran them again on route_17, and they passed.
 
 The top level keeps what it has taken from release 1.3: the outline, every signal and supply pin where route_09 has it, the budgets and the feed. Every hand-off file that the layout writes is new, so the block must be timed again with the new views (Cavern-MTS hand-off, section Release 1.5). Release 1.4 changed the function in metal only on release 1.3's layout, and release 1.5 carries that change in its sources. The project's own instance target stays open (see Open items).
 
@@ -314,7 +314,7 @@ The scan flops (SDFH) have only an inverting output, and each one inverts what i
 Hand-off
 --------
 
-``make handoff`` writes the files below into ``build/cavern_mts/handoff`` from the finished layout of one run, and removes any other file there. The names are those of the hand-off rules at commit ``28d48b4``. What each file holds, and the checks run on it, are given in Cavern-MTS hand-off, which goes with the files as ``README.rst``. The hand-off of route_16 passes all three of those checks, and ``make macro_bound`` passes on it. Every file that the layout writes is new in release 1.5, while the pins, their order in the abstract, the outline and ``restrict_layers.tcl`` are release 1.3's.
+``make handoff`` writes the files below into ``build/cavern_mts/handoff`` from the finished layout of one run, and removes any other file there. The names are those of the hand-off rules at commit ``28d48b4``. What each file holds, and the checks run on it, are given in Cavern-MTS hand-off, which goes with the files as ``README.rst``. The hand-off of route_16 passes all three of those checks, and ``make macro_bound`` passes on it, and so does route_17's. Every file that the layout writes is new in release 1.5, while the pins, their order in the abstract, the outline and ``restrict_layers.tcl`` are release 1.3's. The new hold stage (route_17, sign-off run 12) changed the GDS, the final DEF, the routed netlist, the three SPEF files and the three timing views against route_16's, since one cell on ``scan_in[11]``'s path took another master; the LEF abstract and both SDC files are byte for byte route_16's, and the pins, their order, the outline and ``restrict_layers.tcl`` are unchanged. A top level that timed route_16 has to read the new netlist, SPEF or views again, and nothing at the block's edge changes.
 
 .. list-table::
    :header-rows: 1
@@ -356,6 +356,5 @@ The block carries 72 groups of spare cells for changes in metal after its base l
 Open items
 ----------
 
-- Sign-off run 11 read +5.5 ps of hold at FF from ``scan_in[11]`` to a network stage register, under the 6 ps that the block keeps for the top level's flat timing. Every other figure on this page met its limit. A top level that times the block flat should allow for 0.5 ps less hold at that input until a new layout closes it (design review row R56).
-- The final layout of release 1.5 has 96,572 placed instances (``check_final`` on route_16, 96,572 in sign-off run 11), of them 1,008 spare cells, against the specification's about 85,000 and release 1.3's 95,011. The row stays open in the project's list of open items (``tb/pending``). ``SORT_BLOCK`` stayed at 16 as the nearer of the two sizes. The network alone is about 40,000 cells, and some 21,000 inverters remain, most of them on the flops' inverting outputs (Cavern-MTS plan, section Measured size).
+- The final layout of release 1.5 has 96,572 placed instances (``check_final`` on route_16 and route_17, 96,572 in sign-off runs 11 and 12), of them 1,008 spare cells, against the specification's about 85,000 and release 1.3's 95,011. The row stays open in the project's list of open items (``tb/pending``). ``SORT_BLOCK`` stayed at 16 as the nearer of the two sizes. The network alone is about 40,000 cells, and some 21,000 inverters remain, most of them on the flops' inverting outputs (Cavern-MTS plan, section Measured size).
 - The timing views give each input one pin capacitance for its whole port net, so a top-level driver sees it without the wire's resistance, and with a ``BUFx4_ASAP7_75t_L`` driver the views read hold up to 6.6 ps better than the routed block at ``ahb_hwdata[19]`` (measured on route_07, Cavern-MTS hand-off, section Timing models). A top level that times the block flat from the SPEF is not affected.

@@ -745,7 +745,7 @@ On route_11 only three endpoints lay within 25 ps of failing, and the worst kept
 
 Its worst class is the compare and select of two ways' heads into the merge tree's leaf nodes (+7.7 ps, 16 ends within 25 ps, 20 cells deep), followed by a way's head gate enable (+22.5 ps) and the row output's gate enable (+24.7 ps). No network stage, refill request, trace input or continuity path comes within 25 ps. The two finished layouts on the same netlist, route_11 and route_16, differ by 11 ps at the worst endpoint, so the leaf node class keeps less margin than the flow's spread between runs. By the order above it is the one class for which a change inside the cycle would be next: the node's next head computed for either way's win, with the compare selecting at the last gate. That change was not made in release 1.5. The leaf node head registers also took 529 hold buffers on route_16, against 12 in the whole tree on release 1.3. We take it to come from their clock gates and those of the ways now standing at their own registers, so that their branches part higher in the tree, but this was not traced path by path. Hanging each leaf node's gate and its ways' head gates on one branch would return both the hold buffers and some setup (design review row R54).
 
-Sign-off run 11 of commit ``8d7de45`` passed every check on route_16, with +8.1 ps of setup, but read +5.5 ps of hold at FF from ``scan_in[11]``, under the 6 ps goal for the top level's flat timing, where the flow's hold stage had read +7.0 ps against a reference register picked at the fast corner alone. The goal stays open (design review row R56).
+Sign-off run 11 of commit ``8d7de45`` passed every check on route_16, with +8.1 ps of setup, but read +5.5 ps of hold at FF from ``scan_in[11]``, under the 6 ps goal for the top level's flat timing, where the flow's hold stage had read +7.0 ps against a reference register picked at the fast corner alone. Run hold_02 found the cause in the place-and-route tool's reading of the port budgets: the helper that the constraints source takes another branch there, which picked another register at the mean clock arrival, with an early arrival 2.1 ps later than sign-off's. The hold stage now reads each mode's constraints as OpenROAD's timer writes them on its own layout and repairs inputs against the earliest register of the timer's near tie. Route_17, route_16 with that stage, changed one cell, and sign-off run 12 of commit ``544d19d`` signed release 1.5 off with +8.1 ps of setup and +7.0 ps of hold (design review rows R56 to R59).
 
 The continuity split, the network split and a third input entry are not part of release 1.5. The first two add cycles to a chunk, which the locked workload run checks exactly (26 cycles of entry and 6,198 of merge), and a third entry would let the input take a third beat while all three buffers are held, which the interface forbids. None was needed.
 

@@ -206,3 +206,15 @@ Not done and weak points:
 - The place-and-route tool reads output hold 26 ps worse than sign-off, so the
   earlier stages may repair output paths that sign-off would pass. No output was
   under the margin on route_16 or route_17.
+- The finishing stage reads hold at SS and FF only; TT (+11.2 ps in run 11) is
+  read by sign-off alone. The plan asked for SS and TT in the finishing stage's
+  report, and TT is not there.
+- The hand-off SDC files are still written by the place-and-route tool, whose
+  branch of the helper names its own reference register (the one nearest the
+  mean at both corners), not the timer's. A top level that reads them counts the
+  port budgets from that register.
+
+Sign-off run 12, a clean ``make signoff`` of commit ``544d19d``, rebuilt route_17
+(the same ``8_eco.def`` and final DEF) and ended in SIGNOFF PASS with +7.0 ps of
+hold at FF; its timer picked ``u_merger.g_way[6].u_way.queue_tail_q[13]``, the
+register that the stage's last reading had named (record signoff_12).

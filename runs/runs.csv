@@ -38,3 +38,4 @@ route_15_eco,notch corner box (-0.8 ps after the ECO),16,,,28241,384,,,-0.8,-0.8
 route_16_final,repair on global routes aims 10 ps past zero; release 1.5's layout,16,96572,,28241,384,19.3,17463,7.7,0,7.0,0,0,route_13.rst,368.8,227.2,,,798,409,272
 signoff_11,sign-off (route_16) release 1.5 at 625 ps: SIGNOFF FAIL on the hold goal,16,96572,,28241,384,19.3,17463,8.1,0,5.5,,0,signoff_11.rst,368.9,,44.9,,798,409,272
 route_17_final,hold stage reads the port budgets as the timer does (route_16 from its ECO stage),16,96572,,28241,384,19.3,,7.7,0,7.0,0,0,hold_02.rst,368.8,227.2,,,798,409,272
+signoff_12,sign-off (route_17) release 1.5 at 625 ps: SIGNOFF PASS with the hold goal,16,96572,,28241,384,19.3,17463,8.1,0,7.0,,0,signoff_12.rst,368.9,227.2,44.9,,798,409,272

@@ -19,7 +19,7 @@ cavern_mts_1600,core_area_um2,108564
 cavern_mts_1600,die_area_um2,108751
 cavern_mts_1600,excepted_endpoints,380
 cavern_mts_1600,exceptions,10
-cavern_mts_1600,hold_slack_ns,0.005487
+cavern_mts_1600,hold_slack_ns,0.007036
 cavern_mts_1600,max_delays_ns,2.625
 cavern_mts_1600,period_ns,0.625
 cavern_mts_1600,power_mw,249.949

@@ -9,37 +9,38 @@ the fabric clock holds configuration, error status and counters. The block is
 implemented flat on ASAP7 with the metal stack cut to M7, at 1.60 GHz at the
 slow corner, and the same layout serves the 1.40 GHz grade.
 
-![Final layout of run route_16](doc/images/cavern_mts_routed.png)
+![Final layout of run route_17](doc/images/cavern_mts_routed.png)
 
-The final layout of run route_16 (release 1.5), drawn by `make readme_picture`.
+The final layout of run route_17 (release 1.5, the build of sign-off run 12), drawn by `make readme_picture`.
 The 24 SRAM macros stand in three tiers around the standard cells, the notch at
 the top right is left to the neighbouring block, and the VDD and VSS straps run
 north-south on M7. The black marks are the 72 groups of spare cells. Signal
 pins sit on the west edge (M4) and on the north and south edges (M5), where
 release 1.3 put them. Signal routing is left out.
 
-**Status: release 1.5 not signed off; one goal missed by 0.5 ps.** One clean
-`make signoff SIGNOFF_FLAGS=--record` of commit `8d7de45` ran sign-off run 11
-for `cavern_mts_1600`: 27 checks passed in func and shift at every corner,
-with `core_clk` at 625 ps and +8.1 ps of setup, but the 6 ps hold goal for
-the top level's flat timing read +5.5 ps at one scan input (`scan_in[11]`,
-FF), so the verdict was SIGNOFF FAIL. That goal and the project's own
-instance target are open in `tb/pending` (see Open). The sources hold release
-1.4's null closing beat. Releases 1.3 and 1.4 stay signed off and are rebuilt
-from commit `62a3f04` (see Rebuilding releases 1.3 and 1.4).
+**Status: release 1.5 signed off.** One clean
+`make signoff SIGNOFF_FLAGS=--record` of commit `544d19d` ran sign-off run 12
+for `cavern_mts_1600` and ended in SIGNOFF PASS: 28 checks in func and shift
+at every corner, with `core_clk` at 625 ps, +8.1 ps of setup and +7.0 ps of
+hold, which meets the 6 ps goal for the top level's flat timing. Run 11 of
+the previous layout had missed that goal by 0.5 ps at `scan_in[11]`; the hold
+stage now reads the port budgets as sign-off's timer does (run hold_02). The
+project's own instance target stays open in `tb/pending` (see Open). The
+sources hold release 1.4's null closing beat. Releases 1.3 and 1.4 stay
+signed off and are rebuilt from commit `62a3f04` (see Rebuilding releases 1.3
+and 1.4).
 
 ## Targets and measured results
 
-Figures from sign-off run 11 (release 1.5, clean clone of commit `8d7de45`,
-layout of run route_16, SIGNOFF FAIL on the hold goal alone) unless the row
-names another run. Own checks are the
+Figures from sign-off run 12 (release 1.5, clean clone of commit `544d19d`,
+layout of run route_17, SIGNOFF PASS) unless the row names another run. Own checks are the
 project's scripts named in the last column, run by the same `make signoff`.
 
 | target (block implementation specification) | limit | measured | from |
 |---|---|---|---|
 | core_clk at SS, 0.63 V, 100 C | 625 ps, setup slack ≥ 0 | +8.1 ps | sign-off slack |
 | fabric_clk | 2.0 ns | met (every endpoint has positive slack) | sign-off slack |
-| hold, every mode and corner | ≥ 0, and 6 ps for the top level | +5.5 ps (FF), goal missed (open) | sign-off slack and goals |
+| hold, every mode and corner | ≥ 0, and 6 ps for the top level | +7.0 ps (FF), goal met | sign-off slack and goals |
 | uncertainty, port budgets, derates | 21/60/8 ps, 290/320 ps, 1.0 ns | as specified | sign-off sdc |
 | modes | func and shift | both timed at SS, TT, FF | sign-off corners |
 | `scan_en` settling | 5.0 ns budget, 10 ns shift | +4,138 ps setup, +84.9 ps hold, 28,625 pins | `make check_scan_enable` |
@@ -61,7 +62,7 @@ project's scripts named in the last column, run by the same `make signoff`.
 | mutants | 85% all, 70% control | 86.7%, 90% | sign-off mutants |
 | clock tree, core_clk at SS | | 368.9 ps, 44.9 ps skew; 1,585 hold buffers | sign-off clocks; run route_13 |
 | power on the workload run at 1.60 GHz | | 250 mW (227 mW macros) | sign-off power |
-| leakage by Vt class, SS / TT / FF | | 5.53 / 3.42 / 3.29 mW | `flow/leakage.tcl` on route_16 |
+| leakage by Vt class, SS / TT / FF | | 5.53 / 3.42 / 3.29 mW | `flow/leakage.tcl` on route_16 (route_17 differs in one cell) |
 | timing views against the routed block | ≤ 2 ps | 0.12 ps | `make check_timing_model` |
 
 Every path through an SRAM rests on its typical-only timing view, and
@@ -71,7 +72,7 @@ Every path through an SRAM rests on its typical-only timing view, and
 
 `tb/pending`, the one list of open items, holds:
 
-- instances: 96,572 placed in release 1.5, of them 1,008 spare cells,
+- instances: 96,572 placed in release 1.5 (sign-off run 12), of them 1,008 spare cells,
   against the specification's about 85,000 and release 1.3's 94,003 without
   spares. At 625 ps synthesis gave 196 more cells, the timing repairs about
   1,540 more and hold repair 172 fewer. Release 1.2 recovered 6,174 of release 1.0's 99,922 (runs rtl_01 and
@@ -79,14 +80,6 @@ Every path through an SRAM rests on its typical-only timing view, and
   21,000 inverters on the flops' inverting outputs, which synthesis cannot
   absorb while sign-off pairs every register with the RTL by name (run
   synth_02, Cavern-MTS plan, section Measured size).
-- the hold goal of 6 ps for flat top-level timing: sign-off run 11 read
-  +5.5 ps at FF from `scan_in[11]` through two buffers to the SI pin of a
-  network stage register, in both modes. Sign-off counts that port's budget
-  from a trace input register whose clock arrives 18 ps before the mean at
-  FF, while the flow's fast-corner hold stage picks its reference register at
-  that corner alone and read no hold slack under +7.0 ps. A fix and a full
-  sign-off (about three hours here) did not fit in the session (design review
-  row R56).
 
 Also open, without a sign-off item:
 
@@ -115,19 +108,20 @@ Each clock gate is now placed at the middle of its registers (route_11), the
 west pins stand where release 1.3 put them (route_13), a scan chain runs
 toward its `scan_out` pin (route_14), a soft blockage clears the notch corner
 for routing (route_15), and the repair on global routes aims 10 ps past zero
-(route_16). Putting the network's clock gates on one leaf was tried and not
+(route_16). The hold stage reads the port budgets as sign-off's timer does
+(route_17). Putting the network's clock gates on one leaf was tried and not
 kept (route_12). No RTL change was made for timing, and every cycle stays as release
-1.3 has it. Design review rows R45 to R56 and the run records give the
+1.3 has it. Design review rows R45 to R59 and the run records give the
 details, and the plan's section Speed grade at 1.6 GHz says what was done.
 
-| figure | release 1.3 (run 9) | release 1.5 (run 11) |
+| figure | release 1.3 (run 9) | release 1.5 (run 12) |
 |---|---|---|
-| verdict | SIGNOFF PASS, 28 checks | SIGNOFF FAIL, 27 checks passed, hold goal missed |
+| verdict | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 28 checks and the hold goal |
 | core_clk period | 714 ps | 625 ps |
-| setup, func SS / hold, worst of both modes and all corners | +55.0 ps / +7.1 ps | +8.1 ps / +5.5 ps |
+| setup, func SS / hold, worst of both modes and all corners | +55.0 ps / +7.1 ps | +8.1 ps / +7.0 ps |
 | SLVT share | 11.6% | 19.3% |
 | instances, of them spares | 95,011, 1,008 | 96,572, 1,008 |
-| hold buffers (cells named by hold repair) | 1,757 | 1,585 |
+| hold buffers (cells named by hold repair) | 1,757 | 1,585 (route_16; route_17 added none) |
 | cell area, placed | 17,290 µm² | 17,463 µm² |
 | core_clk insertion and skew at SS | 349.9 ps, 25.0 ps | 368.9 ps, 44.9 ps |
 | power on the workload (leakage) | 232.83 mW at 1.40 GHz (3.37 mW) | 249.95 mW at 1.60 GHz (3.47 mW) |
@@ -135,17 +129,25 @@ details, and the plan's section Speed grade at 1.6 GHz says what was done.
 | IR drop, VDD / VSS | 1.53% / 1.63% | 1.69% / 1.89% |
 | chunk time | 6,224 cycles | 6,224 cycles |
 
-Sign-off run 11 reads +8.1 ps of setup at SS in func mode (the flow read
-+7.7 ps), on the leaf nodes' head registers of the merge tree. More margin
+Sign-off run 12 reads +8.1 ps of setup at SS in func mode (the flow read
++7.7 ps), on the leaf nodes' head registers of the merge tree, as run 11 did. More margin
 would come from computing a leaf node's next head for either way's win with
 the compare selecting at the last gate, and from one branch of the tree for
 each leaf node's clock gate and its ways' head gates, which would also return
 most of the 529 hold buffers on those registers (design review row R54). The
 core clock tree's skew grew from 25.0 to 44.9 ps at SS with the clock gates at
 their registers, and evening out the branches of the leaf nodes and the ways
-would buy margin on the same paths. The make took 29 minutes and the sign-off
-138 minutes (its exceptions check alone 61 minutes), and the final DEF and GDS
-have the SHA-256 in `runs/signoff_11.sha256` (run record signoff_11).
+would buy margin on the same paths. Run 11 of route_16 (commit `8d7de45`)
+missed the hold goal by 0.5 ps at `scan_in[11]`: the flow's hold stage, in
+the place-and-route tool, counted the port budgets from another register at
+the mean clock arrival than sign-off's timer, one whose early arrival is 2.1 ps
+later (run hold_02). The hold stage now reads each mode's constraints as
+OpenROAD's timer writes them on the stage's own layout, and repairs inputs
+against the earliest register of the timer's near tie. Route_17 is route_16
+with that stage: one cell changed on `scan_in[11]`'s path, no hold buffer was
+added, and its `8_eco.def` is route_16's. Run 12's make took 45 minutes (the
+hold stage 19 of them) and the sign-off 125 minutes, and the final DEF and GDS
+have the SHA-256 in `runs/signoff_12.sha256` (run record signoff_12).
 
 ## Rebuilding releases 1.3 and 1.4
 
@@ -331,9 +333,9 @@ and no router marker or negative slack that `tb/pending` does not list under
 the configuration's name), `check_scan_enable`, `check_power_feed`,
 `check_spares`, the abstract and layer restriction checks, equivalence of the
 final netlist with the RTL and `signoff run --early` on the placed design. The
-picture and the timing views are left to `make`. On this machine `make ci` (`.ci/run`) took 38 minutes
-from a clean clone of commit `7f85a42` with an empty `HOME`, beside sign-off
-run 11.
+picture and the timing views are left to `make`. On this machine `make ci` (`.ci/run`) took 42 minutes
+from a clean clone of commit `544d19d` with an empty `HOME`, beside sign-off
+run 12.
 
 ## RTL freeze
 
