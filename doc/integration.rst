@@ -256,20 +256,20 @@ The Liberty views are models of the routed block in ``func`` mode, one per corne
    * - slow
      - SS
      - 0.63 V, 100 C
-     - +8.1 / +16.3 ps
-     - +412.7 / +16.3 ps
+     - +8.1 / +17.1 ps
+     - +412.7 / +17.1 ps
    * - typical
      - TT
      - 0.70 V, 25 C
-     - +105.3 / +11.2 ps
+     - +104.6 / +11.2 ps
      - +469.7 / +11.2 ps
    * - fast
      - FF
      - 0.77 V, 0 C
-     - +145.7 / +5.5 ps
-     - +500.3 / +5.5 ps
+     - +146.0 / +7.0 ps
+     - +500.3 / +7.0 ps
 
-The slacks are those of sign-off run 11 on the flat layout of route_16, with ``core_clk`` at 625 ps. The views carry the block's derates, so a top level that derates its cells should leave the block's instance out. They do not carry the bounds on the reset pins, and there is no ``shift`` view. The top level times the scan ports in ``shift`` from the netlist, the parasitics and the ``shift`` SDC. How closely the views follow the routed netlist is given in Cavern-MTS hand-off, section Timing models. The kit has a single set of extraction rules, so sign-off times every corner on the same extraction (251.9 pF of wire capacitance in sign-off run 6, on release 1.2's layout).
+The slacks are those of sign-off run 12 on the flat layout of route_17, with ``core_clk`` at 625 ps. The views carry the block's derates, so a top level that derates its cells should leave the block's instance out. They do not carry the bounds on the reset pins, and there is no ``shift`` view. The top level times the scan ports in ``shift`` from the netlist, the parasitics and the ``shift`` SDC. How closely the views follow the routed netlist is given in Cavern-MTS hand-off, section Timing models. The kit has a single set of extraction rules, so sign-off times every corner on the same extraction (251.9 pF of wire capacitance in sign-off run 6, on release 1.2's layout).
 
 Hold inside the block is built for flat timing at the top level. On this kit a block's internal hold read 4 to 6 ps worse in flat top-level timing, with the top's own extraction around it, than in the block alone. The block therefore keeps at least 6 ps of hold over both modes and every corner at sign-off, with the specification's 8 ps of hold uncertainty still in, and every macro path keeps 6 ps in ``make macro_bound``. Those 6 ps are the top level's share: a top level that times the block flat may use them, and needs no more for hold inside the block. Sign-off's configuration holds the figure as a goal, and the bound fails under it.
 
