@@ -90,6 +90,13 @@ Also open, without a sign-off item:
   That change, and a tree that hangs each leaf node's clock gate on one branch
   with its ways' head gates (design review row R54, 529 hold buffers on those
   registers), would buy more. Neither was made in release 1.5.
+- The hold stage's timer readings rest on a near tie: the register that
+  sign-off counts the port budgets from moved with a change of 0.001 ps on
+  route_17, and the stage repairs inputs against the earliest register within
+  0.05 ps of the mean (run hold_02). The hand-off SDC files still name the
+  place-and-route tool's own reference register, the finishing stage reports
+  hold at SS and FF but not TT, and the stage's port-path setup bar (+10 ps)
+  has not been seen failing.
 
 ## Release 1.5
 
