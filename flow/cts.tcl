@@ -146,6 +146,78 @@ foreach inst [$block getInsts] {
     set_clock_latency -$macro_clock_skew [macro_clock_pin $inst]
   }
 }
+
+# Shared branches of the merge tree's leaf nodes
+# A way's head register captures from its four prefetch entries, and a leaf
+# node's head register from its two ways' heads. Left to itself the builder
+# hangs each of these eleven clock gates on a branch of its own, and on route_17
+# the branches of two leaf nodes parted two levels below the port, which cost
+# those paths their setup at SS and some 500 hold buffers at FF (run tree_01).
+# One buffer per way drives its head gate and entry gates, and one per leaf
+# node drives the node's gate and its two ways' buffers. The builder keeps them
+# (set_dont_touch) and builds the tree above them, counting the time behind
+# them, so each branch is one sink at the tree's latency target. On route_18
+# the class kept over 38 ps of setup at SS at global route, against +3.8 ps on
+# route_17, with no hold buffer on it (run tree_02, attempt 1).
+# INNER_BRANCHES=1 does the same for the two inner nodes below the root and
+# their leaf nodes. It was tried and not kept: the tree below the gates grew
+# deeper, and a way's head register into its gate enable missed setup at SS by
+# 39 ps at global route (run tree_02, attempt 2). LEAF_BRANCHES=0 builds the
+# tree of release 1.5.
+proc gate_clock_pin {name} {
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL"} {
+    error "cts: no clock gate $name"
+  }
+  return [sta::db_to_sta_pin [$inst findITerm CLK]]
+}
+proc pin_centre {pins} {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach pin $pins {
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr {$sum_x / [llength $pins] / $dbu}] [expr {$sum_y / [llength $pins] / $dbu}]]
+}
+set leaf_branch_cell [setting LEAF_BRANCH_CELL BUFx12f_ASAP7_75t_L]
+set leaf_branches {}
+if {[setting LEAF_BRANCHES 1]} {
+  set gate_path {u_merger.g_%s\[%d\].u_%s.%s.u_icg}
+  for {set leaf 0} {$leaf < 4} {incr leaf} {
+    set leaf_pins [list [gate_clock_pin [format $gate_path leaf $leaf node u_head_gate]]]
+    foreach way [list [expr {2 * $leaf}] [expr {2 * $leaf + 1}]] {
+      set way_pins [list [gate_clock_pin [format $gate_path way $way way u_head_gate]]]
+      for {set entry 0} {$entry < 4} {incr entry} {
+        lappend way_pins [gate_clock_pin [format $gate_path way $way way "g_entry\\\[$entry\\\].u_gate"]]
+      }
+      set buffer [insert_buffer -buffer_cell $leaf_branch_cell -load_pins $way_pins \
+        -location [pin_centre $way_pins] -buffer_name way_branch_$way -net_name way_branch_$way]
+      lappend leaf_branches $buffer
+      lappend leaf_pins [lindex [get_pins -of_objects $buffer -filter "direction == input"] 0]
+    }
+    set buffer [insert_buffer -buffer_cell $leaf_branch_cell -load_pins $leaf_pins \
+      -location [pin_centre $leaf_pins] -buffer_name leaf_branch_$leaf -net_name leaf_branch_$leaf]
+    lappend leaf_branches $buffer
+    set leaf_input($leaf) [lindex [get_pins -of_objects $buffer -filter "direction == input"] 0]
+  }
+  # With INNER_BRANCHES=1 one buffer drives an inner node's gate and its two
+  # leaf nodes' buffers.
+  if {[setting INNER_BRANCHES 0]} {
+    foreach node {4 5} {
+      set first [expr {2 * ($node - 4)}]
+      set node_pins [list [gate_clock_pin [format $gate_path inner $node node u_head_gate]] \
+        $leaf_input($first) $leaf_input([expr {$first + 1}])]
+      lappend leaf_branches [insert_buffer -buffer_cell $leaf_branch_cell -load_pins $node_pins \
+        -location [pin_centre $node_pins] -buffer_name inner_branch_$node -net_name inner_branch_$node]
+    }
+  }
+  set_dont_touch $leaf_branches
+  detailed_placement
+}
+
 clock_tree_synthesis -max_skew 30 -latency_as_skew \
   -buf_list {BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 estimate_parasitics -placement
@@ -199,6 +271,7 @@ foreach tree $tree_report {
   note $summary [format "tree  %-24s loads %6d  levels %d" {*}$tree]
 }
 macro_clock_leads $summary $macro_master $macro_clock_lead
+note $summary "merge tree branch buffers [llength $leaf_branches]"
 note $summary "hold buffers $hold_buffers"
 note $summary "slew, capacitance and fanout violations [report_design_rules $report_dir/6_cts_electrical.rpt]"
 close $summary
