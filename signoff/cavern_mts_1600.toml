@@ -13,6 +13,14 @@ feed = "signoff/cavern_mts.feed.toml"
 figure = "hold_slack_ns"
 min = 0.006
 
+# Release 1.6 keeps at least the 11 ps by which setup at the worst endpoint
+# moved between two finished layouts of one netlist at 625 ps (route_11 and
+# route_16), every mode and corner. Written after sign-off's slack check read
+# +28.3 ps on route_18 (run tree_02).
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.011
+
 [files]
 synth = "build/cavern_mts/synth.v"
 def = "build/cavern_mts/final.def"
