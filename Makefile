@@ -64,7 +64,8 @@ bench: bench_1400
 bench_1400: $(BENCH_BINARY) $(ACCESS_BINARY)
 	mkdir -p $(BENCH_DIR)/period_0.714
 	$(MAKE) --no-print-directory -f tb/bench.mk bench BENCH_PERIOD=0.714 BENCH_DIR=$(BENCH_DIR)/period_0.714 \
-	  BENCH_BINARY=$(BENCH_BINARY) ACCESS_DIR=$(ACCESS_DIR) BENCH_RUNS="$(BENCH_1400_RUNS)"
+	  BENCH_BINARY=$(BENCH_BINARY) ACCESS_DIR=$(ACCESS_DIR) ACCESS_LOG=$(BENCH_DIR)/period_0.714/access_count.log \
+	  BENCH_RUNS="$(BENCH_1400_RUNS)"
 
 # Full rebuild, the own checks and the sign-off of the layout
 signoff: all
