@@ -61,11 +61,13 @@ BENCH_1400_RUNS := $(filter test=registers test=reset% test=busy_dropped,$(BENCH
 
 .PHONY: bench_1400
 bench: bench_1400
-bench_1400: $(BENCH_BINARY) $(ACCESS_BINARY)
+# The access count run at 0.714 ns writes the same log as the one at 0.625 ns,
+# so it waits for that one: under make -j in CI the two ran at once, and the
+# first read a torn log and failed (CI run of commit 5bfbc49).
+bench_1400: $(BENCH_BINARY) $(ACCESS_BINARY) access_count
 	mkdir -p $(BENCH_DIR)/period_0.714
 	$(MAKE) --no-print-directory -f tb/bench.mk bench BENCH_PERIOD=0.714 BENCH_DIR=$(BENCH_DIR)/period_0.714 \
-	  BENCH_BINARY=$(BENCH_BINARY) ACCESS_DIR=$(ACCESS_DIR) ACCESS_LOG=$(BENCH_DIR)/period_0.714/access_count.log \
-	  BENCH_RUNS="$(BENCH_1400_RUNS)"
+	  BENCH_BINARY=$(BENCH_BINARY) ACCESS_DIR=$(ACCESS_DIR) BENCH_RUNS="$(BENCH_1400_RUNS)"
 
 # Full rebuild, the own checks and the sign-off of the layout
 signoff: all

@@ -63,10 +63,6 @@ ACCESS_DIR ?= $(BENCH_DIR)/access
 ACCESS_RTL ?= $(sort $(wildcard rtl/*.v))
 ACCESS_SOURCES := $(ACCESS_RTL) tb/models/fakeram_256x128.v tb/access_count_tb.sv
 ACCESS_BINARY := $(ACCESS_DIR)/Vaccess_count_tb
-# Each bench run writes its own log, since the runs at both periods share the
-# binary and may run side by side under make -j: in one CI run both wrote
-# the same file at once and the 0.625 ns run read a torn log and failed.
-ACCESS_LOG ?= $(ACCESS_DIR)/access_count.log
 
 $(ACCESS_BINARY): $(ACCESS_SOURCES)
 	@mkdir -p $(ACCESS_DIR)
@@ -76,10 +72,10 @@ $(ACCESS_BINARY): $(ACCESS_SOURCES)
 
 access_count: $(ACCESS_BINARY)
 	@start=$$(date +%s.%N); \
-	$(ACCESS_BINARY) > $(ACCESS_LOG) 2>&1; \
+	$(ACCESS_BINARY) > $(ACCESS_DIR)/access_count.log 2>&1; \
 	seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
-	if [ "$$(grep -v '^- ' $(ACCESS_LOG) | tail -n 1)" = "BENCH PASS" ]; then \
+	if [ "$$(grep -v '^- ' $(ACCESS_DIR)/access_count.log | tail -n 1)" = "BENCH PASS" ]; then \
 	  printf 'bench %-28s pass  %5.1f s\n' access_count "$$seconds"; \
 	else \
-	  printf 'bench %-28s FAIL  %5.1f s\n' access_count "$$seconds"; grep -m 8 -E 'MISMATCH|Error|error' $(ACCESS_LOG); exit 1; \
+	  printf 'bench %-28s FAIL  %5.1f s\n' access_count "$$seconds"; grep -m 8 -E 'MISMATCH|Error|error' $(ACCESS_DIR)/access_count.log; exit 1; \
 	fi
