@@ -44,6 +44,13 @@ Files
      - 
      - makes the platform with the stack cut to M7 (see Layer restriction)
 
+Release 1.6
+-----------
+
+Release 1.6 is release 1.5 with the merge tree's leaf nodes on clock branches of their own (run tree_02). Its layout is run route_18, signed off by sign-off run 13, and a clean build of commit ``0eeb1a9`` gives its final DEF, with the SHA-256 ``99b3b6dff37083b11f4c917e606422a582aeaa4c75da3e619e86aeb7c95a7116``. The RTL, the constraints and the netlist from synthesis are release 1.5's; the clock tree, and with it the placement of the repair and hold cells, is new.
+
+Against release 1.5 the GDS, the final DEF, the routed netlist, the three SPEF files, the three timing views and both SDC files are new (the SDC files name another reference register for the port budgets). The LEF abstract is byte for byte release 1.5's. What the top level has built around is unchanged: all 674 signal pins and the VDD and VSS straps stand where release 1.3 has them, the LEF lists the pins in the same order, the outline is the same, and ``restrict_layers.tcl`` is release 1.3's file with the same SHA-256. A top level that holds release 1.5 keeps its floorplan and its wiring to the block, and times the block again with the new netlist, SPEF or views.
+
 Release 1.5
 -----------
 
@@ -84,7 +91,7 @@ The bounds on the reset pins are not in the views. ``core_rst_n`` and ``fabric_r
      - 2 ps
      - the view is timed on the port net at its table's load points and interpolates between them
 
-The check passes with 1,892 port checks at each corner. The next table gives the largest differences (view minus routed slack) on release 1.5's layout (route_16), and on release 1.2's layout (route_07) with the views written before the port tables were timed again. On release 1.3's route_09 the largest was 0.19 ps.
+The check passes with 1,892 port checks at each corner. On release 1.6's layout (route_18, sign-off run 13's make) the largest difference is 0.26 ps (late arrival at ``m_axis_row_tdata[3]``, fast view), and setup and hold differ by 0.05 ps at most. The next table gives the largest differences (view minus routed slack) on release 1.5's layout (route_16), and on release 1.2's layout (route_07) with the views written before the port tables were timed again. On release 1.3's route_09 the largest was 0.19 ps.
 
 .. list-table::
    :header-rows: 1
@@ -223,7 +230,7 @@ The SRAM macro has a typical view only, and the slow and fast corners use it wit
      - +90.8 ps
      - +45.4 ps
 
-Every macro path of route_16 meets the bound, with at least 6 ps of hold. The worst setup slack at SS is +92.1 ps, at ``rd_out[46]`` of ``g_sram[19]``, and the worst hold slack at FF is +17.5 ps, at ``addr_in[6]`` of ``g_sram[7]``. Release 1.3's route_09 kept +231.4 ps and +16.1 ps at 714 ps. Each SRAM clock is asked to lead its port registers by 115 ps at the slow corner, and on route_16 the leads at FF are 56.4 to 72.5 ps. Route_07, asked for 100 ps, led by 46.7 ps at the least and kept +3.6 ps at ``ce_in`` of ``g_sram[15]``. The minimum periods in the slow and fast views still use the typical view. The read delay of the view does not grow with its load, which a real macro's would, so the read bound holds only as far as the flat table does (run macro_bound_01).
+On route_18, release 1.6's layout, every macro path meets the bound with +78.8 ps of setup at SS (``rd_out[53]`` of ``g_sram[19]``) and +20.0 ps of hold at FF (``addr_in[7]`` of ``g_sram[13]``), in sign-off run 13's make. Every macro path of route_16 meets the bound, with at least 6 ps of hold. The worst setup slack at SS is +92.1 ps, at ``rd_out[46]`` of ``g_sram[19]``, and the worst hold slack at FF is +17.5 ps, at ``addr_in[6]`` of ``g_sram[7]``. Release 1.3's route_09 kept +231.4 ps and +16.1 ps at 714 ps. Each SRAM clock is asked to lead its port registers by 115 ps at the slow corner, and on route_16 the leads at FF are 56.4 to 72.5 ps. Route_07, asked for 100 ps, led by 46.7 ps at the least and kept +3.6 ps at ``ce_in`` of ``g_sram[15]``. The minimum periods in the slow and fast views still use the typical view. The read delay of the view does not grow with its load, which a real macro's would, so the read bound holds only as far as the flat table does (run macro_bound_01).
 
 No port arc of the views passes through a macro, because every port is registered next to its pin. The typical view and the GDS do not depend on the estimate, but the GDS has no layout inside the macros.
 
@@ -263,6 +270,12 @@ Leakage is given at each corner by Vt class. ``make leakage`` runs ``flow/leakag
      - 5.533 mW
      - 3.422 mW
      - 3.292 mW
+   * - total, release 1.6 (route_18)
+     - 
+     - 
+     - 5.577 mW
+     - 3.429 mW
+     - 3.297 mW
    * - total, release 1.3 (route_09)
      - 
      - 
@@ -270,7 +283,9 @@ Leakage is given at each corner by Vt class. ``make leakage`` runs ``flow/leakag
      - 3.337 mW
      - 3.237 mW
 
-SS is the worst corner. The SLVT cells are 19.3% of the standard cells and 13% of their area, but they give 53% of the standard cells' leakage at SS and 64% at TT. Against release 1.3 (11.6% SLVT) the standard cells leak 25% more at SS, 2.44 against 1.95 mW, because the flow at 625 ps took more cells to SLVT. The LVT and SLVT rows include the 1,008 spare cells. The macro rows are estimates, because the macro's typical view (128.9 uW each) serves every corner, while the kit's cells leak about seven times as much at SS as at TT. The cells' figures are the Liberty's leakage by state at the timer's default signal probability of one half, not at the workload's activity.
+On route_18, release 1.6's layout, ``make leakage`` read LVT 77,339 cells at 1.150 / 0.118 / 0.064 mW and SLVT 18,665 cells (19.4%) at 1.333 / 0.217 / 0.139 mW at SS / TT / FF, with the macros as above: 0.8% more than route_17 at SS (5.533 mW, the same as route_16 to within 0.001 mW in each class), from 73 more SLVT cells.
+
+SS is the worst corner. On route_16 the SLVT cells are 19.3% of the standard cells and 13% of their area, but they give 53% of the standard cells' leakage at SS and 64% at TT. Against release 1.3 (11.6% SLVT) the standard cells leak 25% more at SS, 2.44 against 1.95 mW, because the flow at 625 ps took more cells to SLVT. The LVT and SLVT rows include the 1,008 spare cells. The macro rows are estimates, because the macro's typical view (128.9 uW each) serves every corner, while the kit's cells leak about seven times as much at SS as at TT. The cells' figures are the Liberty's leakage by state at the timer's default signal probability of one half, not at the workload's activity.
 
 Moving SLVT cells back to LVT where 25 ps of setup stays at every corner (``make leakage_trial``, on a copy) was tried on release 1.3's layout and not on route_16. On route_09 it took 10,096 cells to LVT and the SS total to 4.599 mW, 8.7% less, and on route_07 the same recovery gave 8.5% (run leakage_01). It was to be kept only for a tenth or more, so release 1.3 kept its cells. Swapping every SLVT cell outside the clock tree, with no regard to slack, gave 10.2% on route_07, so a tenth cannot be reached without giving up setup below the flow's aim.
 

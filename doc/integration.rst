@@ -3,9 +3,9 @@ Cavern-MTS integration
 
 Cavern-MTS sorts a zkVM memory trace one chunk at a time and returns one checked row per record. It is a hard block, built flat on ASAP7 with the metal stack cut to M7, and the accelerator carries eight copies of it beside the NTT and hash engines. Every signal port is registered next to its pin, which keeps the paths at the block edge short. The ports, registers and protocols are specified in Cavern-MTS interface.
 
-Figures name the run that made them, by the names of the project's run table. Release 1.5 is the 1.60 GHz grade of the block, with ``core_clk`` at 625 ps, and the same layout also serves the 1.40 GHz grade at 714 ps. Its layout is run route_17, whose flow aims at 6 ps of hold for the top level's flat timing and which carries spare cells, on the outline of release 1.0. A clean clone of commit ``544d19d`` rebuilds it with the same final DEF. Sign-off run 12 judged that build with the feed of the M7 straps that this page requires (see Supply) and ended in SIGNOFF PASS with the goal of 6 ps of hold for the top level (+7.0 ps at FF). Route_17 is route_16 with a new hold stage, which changed one cell on ``scan_in[11]``'s path (run hold_02); sign-off run 11 of route_16 had missed the hold goal by 0.5 ps at that input. Timing, power and drop figures on this page are run 11's, which run 12 repeats to within rounding but for hold (+7.0 ps at FF, +11.2 ps at TT, +17.1 ps at SS) and the slowest output (+82.6 ps), and the project's own checks are quoted on route_16, unless a figure names another run; run hold_02 ran them again on route_17, and they passed.
+Figures name the run that made them, by the names of the project's run table. Release 1.6 is the 1.60 GHz grade of the block, with ``core_clk`` at 625 ps, and the same layout also serves the 1.40 GHz grade at 714 ps. Its layout is run route_18, whose flow aims at 6 ps of hold for the top level's flat timing and which carries spare cells, on the outline of release 1.0. A clean clone of commit ``0eeb1a9`` rebuilds it with the same final DEF. Sign-off run 13 judged that build with the feed of the M7 straps that this page requires (see Supply) and ended in SIGNOFF PASS with its goals of 6 ps of hold for the top level and 11 ps of setup (+7.1 ps at FF, +28.3 ps at SS). Route_18 is release 1.5's route_17 with the merge tree's leaf nodes on clock branches of their own (run tree_02): the RTL, the constraints and the synthesized netlist are release 1.5's, and the clock tree, the repair and hold cells and the routing are new. Figures on this page are sign-off run 13's where they name it, and otherwise those of the release they name (run 11 or 12 on route_16 or route_17), which run 13 was not used to refresh.
 
-The top level keeps what it has taken from release 1.3: the outline, every signal and supply pin where route_09 has it, the budgets and the feed. Every hand-off file that the layout writes is new, so the block must be timed again with the new views (Cavern-MTS hand-off, section Release 1.5). Release 1.4 changed the function in metal only on release 1.3's layout, and release 1.5 carries that change in its sources. The project's own instance target stays open (see Open items).
+The top level keeps what it has taken from release 1.3: the outline, every signal and supply pin where route_09 has it, the budgets and the feed. Every hand-off file that the layout writes but the LEF abstract is new against release 1.5, so the block must be timed again with the new netlist, SPEF or views (Cavern-MTS hand-off, section Release 1.6). Release 1.4 changed the function in metal only on release 1.3's layout, and releases 1.5 and 1.6 carry that change in their sources. The project's own instance target stays open (see Open items).
 
 Outline
 -------
@@ -235,9 +235,9 @@ With no metal above M7, the top level can reach the straps only through its pack
    * - feed at the strap ends alone
      - not enough (4.3% on VDD and 4.4% on VSS, run feed_01)
 
-The specification allows a static drop of 3% of the typical supply on each rail, 21 mV of 0.7 V. The block's own share, from the feed points to the cells and macros, is 1.61% on both rails at the workload's power with 5 mW for each of the 24 macros (run feed_01 on route_05). Sign-off run 5 judged route_06 at the same points and found 1.60% (11.2 mV) on VDD and 1.61% (11.3 mV) on VSS, sign-off run 6 found 1.52% (10.6 mV) and 1.58% (11.0 mV) on route_07, and sign-off run 8 found 1.53% (10.7 mV) and 1.63% (11.4 mV) on route_09 (release 1.3). On route_16, release 1.5's layout, sign-off run 11 found 1.69% (11.8 mV) on VDD and 1.89% (13.2 mV) on VSS. The top level keeps the rest. The study also fed the straps at their ends only (4.27% and 4.41%), every 150 um (5.08% and 5.11%) and every 50 um (1.13% and 1.16%), which would leave the top level 1.84%. A 150 um pitch is worse than the ends because it leaves the tops of both legs 82 to 89 um from a feed, next to macro 7. If the package cannot give 100 um, the block's grid has room to grow, since M7 takes 21.0% of its tracks and M6 15.4% against the specification's 30% and 20%, but no such grid has been analysed.
+The specification allows a static drop of 3% of the typical supply on each rail, 21 mV of 0.7 V. The block's own share, from the feed points to the cells and macros, is 1.61% on both rails at the workload's power with 5 mW for each of the 24 macros (run feed_01 on route_05). Sign-off run 5 judged route_06 at the same points and found 1.60% (11.2 mV) on VDD and 1.61% (11.3 mV) on VSS, sign-off run 6 found 1.52% (10.6 mV) and 1.58% (11.0 mV) on route_07, and sign-off run 8 found 1.53% (10.7 mV) and 1.63% (11.4 mV) on route_09 (release 1.3). On route_16, release 1.5's layout, sign-off run 11 found 1.69% (11.8 mV) on VDD and 1.89% (13.2 mV) on VSS, and on route_18, release 1.6's, sign-off run 13 found 1.76% (12.3 mV) and 1.79% (12.5 mV). The top level keeps the rest. The study also fed the straps at their ends only (4.27% and 4.41%), every 150 um (5.08% and 5.11%) and every 50 um (1.13% and 1.16%), which would leave the top level 1.84%. A 150 um pitch is worse than the ends because it leaves the tops of both legs 82 to 89 um from a feed, next to macro 7. If the package cannot give 100 um, the block's grid has room to grow, since M7 takes 21.0% of its tracks and M6 15.4% against the specification's 30% and 20%, but no such grid has been analysed.
 
-The block draws 249.9 mW on the workload run at the typical corner (sign-off run 11), 226.8 mW of it in the macros. Release 1.3 drew 232.8 mW at 1.40 GHz (sign-off run 8).
+The block draws 250.2 mW on the workload run at the typical corner (sign-off run 13, release 1.6), 226.8 mW of it in the macros; release 1.5 drew 249.9 mW (sign-off run 11). Release 1.3 drew 232.8 mW at 1.40 GHz (sign-off run 8).
 
 Timing views
 ------------
@@ -256,20 +256,20 @@ The Liberty views are models of the routed block in ``func`` mode, one per corne
    * - slow
      - SS
      - 0.63 V, 100 C
-     - +8.1 / +17.1 ps
-     - +412.7 / +17.1 ps
+     - +28.3 / +15.7 ps
+     - +376.5 / +15.7 ps
    * - typical
      - TT
      - 0.70 V, 25 C
-     - +104.6 / +11.2 ps
-     - +469.7 / +11.2 ps
+     - +109.7 / +11.9 ps
+     - +436.8 / +11.9 ps
    * - fast
      - FF
      - 0.77 V, 0 C
-     - +146.0 / +7.0 ps
-     - +500.3 / +7.0 ps
+     - +154.4 / +7.1 ps
+     - +470.1 / +7.1 ps
 
-The slacks are those of sign-off run 12 on the flat layout of route_17, with ``core_clk`` at 625 ps. The views carry the block's derates, so a top level that derates its cells should leave the block's instance out. They do not carry the bounds on the reset pins, and there is no ``shift`` view. The top level times the scan ports in ``shift`` from the netlist, the parasitics and the ``shift`` SDC. How closely the views follow the routed netlist is given in Cavern-MTS hand-off, section Timing models. The kit has a single set of extraction rules, so sign-off times every corner on the same extraction (251.9 pF of wire capacitance in sign-off run 6, on release 1.2's layout).
+The slacks are those of sign-off run 13 on the flat layout of route_18, with ``core_clk`` at 625 ps. The views carry the block's derates, so a top level that derates its cells should leave the block's instance out. They do not carry the bounds on the reset pins, and there is no ``shift`` view. The top level times the scan ports in ``shift`` from the netlist, the parasitics and the ``shift`` SDC. How closely the views follow the routed netlist is given in Cavern-MTS hand-off, section Timing models. The kit has a single set of extraction rules, so sign-off times every corner on the same extraction (251.9 pF of wire capacitance in sign-off run 6, on release 1.2's layout).
 
 Hold inside the block is built for flat timing at the top level. On this kit a block's internal hold read 4 to 6 ps worse in flat top-level timing, with the top's own extraction around it, than in the block alone. The block therefore keeps at least 6 ps of hold over both modes and every corner at sign-off, with the specification's 8 ps of hold uncertainty still in, and every macro path keeps 6 ps in ``make macro_bound``. Those 6 ps are the top level's share: a top level that times the block flat may use them, and needs no more for hold inside the block. Sign-off's configuration holds the figure as a goal, and the bound fails under it.
 
@@ -279,7 +279,7 @@ Because the ports are registered next to their pins, no arc of the views passes 
 - hold at the macro inputs, met by building each macro clock early, 56.4 to 72.5 ps ahead of its port registers at the fast corner (route_16, asked for 115 ps at the slow corner), against the 40 ps that the view's 50 ps of input hold asks for
 - the macros' share of the power under Supply, and the drop figures there, which rest on the specification's 5 mW a macro
 
-``make macro_bound`` bounds the first two. It scales the macro's view to the slow and fast corners by the ratios that the kit's own cells show next to the macros (delay 1.468 at SS and 0.730 at FF on route_16), with the hold grown at FF, and times every macro path again. It fails where a macro path keeps less than the top level's 6 ps of hold. Route_16 passes, with +92.1 ps of setup at SS (``rd_out[46]`` of ``g_sram[19]``) and +17.5 ps of hold at FF (``addr_in[6]`` of ``g_sram[7]``). Release 1.3's route_09 kept +231.4 ps and +16.1 ps at 714 ps, and route_07 kept +3.6 ps of hold, with its macro clocks asked for 100 ps of lead. The details are in Cavern-MTS hand-off, section Estimates, and run macro_bound_01.
+``make macro_bound`` bounds the first two. It scales the macro's view to the slow and fast corners by the ratios that the kit's own cells show next to the macros (delay 1.468 at SS and 0.730 at FF on route_16), with the hold grown at FF, and times every macro path again. It fails where a macro path keeps less than the top level's 6 ps of hold. Route_18, release 1.6's layout, passes with +78.8 ps of setup at SS (``rd_out[53]`` of ``g_sram[19]``) and +20.0 ps of hold at FF (``addr_in[7]`` of ``g_sram[13]``) in sign-off run 13's make. Route_16 passed with +92.1 ps of setup at SS (``rd_out[46]`` of ``g_sram[19]``) and +17.5 ps of hold at FF (``addr_in[6]`` of ``g_sram[7]``). Release 1.3's route_09 kept +231.4 ps and +16.1 ps at 714 ps, and route_07 kept +3.6 ps of hold, with its macro clocks asked for 100 ps of lead. The details are in Cavern-MTS hand-off, section Estimates, and run macro_bound_01.
 
 Scan
 ----
@@ -314,7 +314,7 @@ The scan flops (SDFH) have only an inverting output, and each one inverts what i
 Hand-off
 --------
 
-``make handoff`` writes the files below into ``build/cavern_mts/handoff`` from the finished layout of one run, and removes any other file there. The names are those of the hand-off rules at commit ``28d48b4``. What each file holds, and the checks run on it, are given in Cavern-MTS hand-off, which goes with the files as ``README.rst``. The hand-off of route_16 passes all three of those checks, and ``make macro_bound`` passes on it, and so does route_17's. Every file that the layout writes is new in release 1.5, while the pins, their order in the abstract, the outline and ``restrict_layers.tcl`` are release 1.3's. The new hold stage (route_17, sign-off run 12) changed the GDS, the final DEF, the routed netlist, the three SPEF files and the three timing views against route_16's, since one cell on ``scan_in[11]``'s path took another master; the LEF abstract and both SDC files are byte for byte route_16's, and the pins, their order, the outline and ``restrict_layers.tcl`` are unchanged. A top level that timed route_16 has to read the new netlist, SPEF or views again, and nothing at the block's edge changes.
+``make handoff`` writes the files below into ``build/cavern_mts/handoff`` from the finished layout of one run, and removes any other file there. The names are those of the hand-off rules at commit ``28d48b4``. What each file holds, and the checks run on it, are given in Cavern-MTS hand-off, which goes with the files as ``README.rst``. The hand-off of route_16 passes all three of those checks, and ``make macro_bound`` passes on it, and so does route_17's. Every file that the layout writes is new in release 1.5, while the pins, their order in the abstract, the outline and ``restrict_layers.tcl`` are release 1.3's. The new hold stage (route_17, sign-off run 12) changed the GDS, the final DEF, the routed netlist, the three SPEF files and the three timing views against route_16's, since one cell on ``scan_in[11]``'s path took another master; the LEF abstract and both SDC files are byte for byte route_16's, and the pins, their order, the outline and ``restrict_layers.tcl`` are unchanged. A top level that timed route_16 has to read the new netlist, SPEF or views again, and nothing at the block's edge changes. Release 1.6 (route_18, sign-off run 13) changed the GDS, the final DEF, the routed netlist, the three SPEF files, the three timing views and both SDC files against route_17's, since the clock tree and the repair cells changed; the LEF abstract is byte for byte route_17's, and the pins, their order, the outline and ``restrict_layers.tcl`` are unchanged. A top level that timed route_17 has to read the new netlist, SPEF, SDC or views again, and nothing at the block's edge changes.
 
 .. list-table::
    :header-rows: 1
@@ -356,5 +356,5 @@ The block carries 72 groups of spare cells for changes in metal after its base l
 Open items
 ----------
 
-- The final layout of release 1.5 has 96,572 placed instances (``check_final`` on route_16 and route_17, 96,572 in sign-off runs 11 and 12), of them 1,008 spare cells, against the specification's about 85,000 and release 1.3's 95,011. The row stays open in the project's list of open items (``tb/pending``). ``SORT_BLOCK`` stayed at 16 as the nearer of the two sizes. The network alone is about 40,000 cells, and some 21,000 inverters remain, most of them on the flops' inverting outputs (Cavern-MTS plan, section Measured size).
+- The final layout of release 1.6 has 96,004 placed instances (``check_final`` on route_18 and in sign-off run 13), of them 1,008 spare cells, against the specification's about 85,000 and release 1.3's 95,011; release 1.5 had 96,572. The row stays open in the project's list of open items (``tb/pending``). ``SORT_BLOCK`` stayed at 16 as the nearer of the two sizes. The network alone is about 40,000 cells, and some 21,000 inverters remain, most of them on the flops' inverting outputs (Cavern-MTS plan, section Measured size).
 - The timing views give each input one pin capacitance for its whole port net, so a top-level driver sees it without the wire's resistance, and with a ``BUFx4_ASAP7_75t_L`` driver the views read hold up to 6.6 ps better than the routed block at ``ahb_hwdata[19]`` (measured on route_07, Cavern-MTS hand-off, section Timing models). A top level that times the block flat from the SPEF is not affected.

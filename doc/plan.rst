@@ -659,6 +659,8 @@ Clock trees
 
 The core clock enters on the west edge, and its tree root sits at the centre of the band. It drives about 27,000 flops and the 24 macros, with each macro's clock pin built early against its port registers (see Timing budget). The fabric clock enters on the north edge and clocks only the register interface and its side of the crossings, a few hundred flops under tier A.
 
+From release 1.6 the merge tree's leaf nodes have branches of their own. A way's head register captures from its four prefetch entries and a leaf node's head register from its two ways' heads, so one buffer per way drives the way's head gate and its four entry gates, and one buffer per leaf node drives the node's gate and its two ways' buffers. They are placed before the tree is built, at the middle of the pins they drive, and kept there, and the tree builder takes each leaf node's branch as one sink at its latency target (run tree_02). Nothing is edited after the tree is built.
+
 The tree builder balances gated branches against the ungated registers only coarsely, and it left the ungated core registers about 23 ps before the median gated branch, where the worst setup paths ended (run route_03). The flow tries to even out the built tree toward 20 ps and keeps the change only if it costs no setup slack; on route_05 it was undone, and setup repair aims 25 ps past zero instead. At route_05 the core tree is 331 ps deep at the slow corner with 25.5 ps of skew, and 207 ps with 20.6 ps at the fast corner. Hold repair at the tree and at global route may not take any end below 15 ps of setup slack, because a delay cell on a net that the worst setup path shares once cost 23 ps (R37). The ECO has no such guard, so that it can still mend every hold miss.
 
 Spare cells
@@ -747,7 +749,9 @@ Its worst class is the compare and select of two ways' heads into the merge tree
 
 Sign-off run 11 of commit ``8d7de45`` passed every check on route_16, with +8.1 ps of setup, but read +5.5 ps of hold at FF from ``scan_in[11]``, under the 6 ps goal for the top level's flat timing, where the flow's hold stage had read +7.0 ps against a reference register picked at the fast corner alone. Run hold_02 found the cause in the place-and-route tool's reading of the port budgets: the helper that the constraints source takes another branch there, which picked another register at the mean clock arrival, with an early arrival 2.1 ps later than sign-off's. The hold stage now reads each mode's constraints as OpenROAD's timer writes them on its own layout and repairs inputs against the earliest register of the timer's near tie. Route_17, route_16 with that stage, changed one cell, and sign-off run 12 of commit ``544d19d`` signed release 1.5 off with +8.1 ps of setup and +7.0 ps of hold (design review rows R56 to R59).
 
-The continuity split, the network split and a third input entry are not part of release 1.5. The first two add cycles to a chunk, which the locked workload run checks exactly (26 cycles of entry and 6,198 of merge), and a third entry would let the input take a third beat while all three buffers are held, which the interface forbids. None was needed.
+Release 1.6 took up the leaf node class through the clock tree, which costs no cycle and no logic. Run tree_01 traced route_17's tree: the leaf node whose eleven gates shared 8 levels had 5 hold buffers and over 60 ps of setup, and the two whose gates parted 2 levels below the port had 281 and 223 and the block's worst setup. A way's head register captures from its four prefetch entries and a leaf node's from its two ways' heads, so each way's head gate and entry gates and each leaf node's gate with its two ways now hang on one branch, which the tree builder takes as one sink (run tree_02, route_18). At global route the class went from +3.8 ps and 534 hold buffers to +38.5 ps and none, the block from -2.8 to +11.0 ps, and the hold buffers in the layout at that stage from 1,313 to 862. The class moved one level up, to leaf node into inner node (95 hold buffers at global route, +17.3 ps), but giving the inner nodes the same branches (route_19) built the tree deeper below the gates, so that their clock pins came 77 to 108 ps before their registers, and the gate enables of the ways missed by 39 ps. In that trial the limit was the gate enable, which is timed at the gate's own clock pin: the tree builder clocked the gates earlier against the registers that compute their enables. We take that to bound how far up the tree a shared branch can reach, from one trial. Sign-off run 13 of commit ``0eeb1a9`` signed route_18 off with +28.3 ps of setup and +7.1 ps of hold, 28 checks and both goals (design review rows R54 and R60 to R64). Its worst path is now an input of the trace interface, and in the finished layout no leaf node head register comes within 60 ps of failing setup at SS (the hold stage's list of such ends, timed by OpenROAD).
+
+The continuity split, the network split and a third input entry are not part of release 1.5 or 1.6. The first two add cycles to a chunk, which the locked workload run checks exactly (26 cycles of entry and 6,198 of merge), and a third entry would let the input take a third beat while all three buffers are held, which the interface forbids. None was needed.
 
 Status
 ------

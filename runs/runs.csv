@@ -41,3 +41,4 @@ route_17_final,hold stage reads the port budgets as the timer does (route_16 fro
 signoff_12,sign-off (route_17) release 1.5 at 625 ps: SIGNOFF PASS with the hold goal,16,96572,,28241,384,19.3,17463,8.1,0,7.0,,0,signoff_12.rst,368.9,227.2,44.9,,798,409,272
 route_18_final,leaf nodes and their ways on shared clock branches (route_17 from its clock tree stage); release 1.6 candidate,16,96004,,28241,384,19.4,17443,29.1,0,7.1,0,0,tree_02.rst,381.6,229.7,,,715,36,408
 route_19_groute,inner nodes on shared branches as well; stopped after global route at -43.2 ps,16,,,28241,384,,,-43.2,,1.9,0,,tree_02.rst,388.4,244.8,,,681,771,
+signoff_13,sign-off (route_18) release 1.6 at 625 ps: SIGNOFF PASS with the setup and hold goals,16,96004,,28241,384,19.4,17443,28.3,0,7.1,,0,signoff_13.rst,381.7,229.7,35.1,,715,36,408

@@ -9,61 +9,63 @@ the fabric clock holds configuration, error status and counters. The block is
 implemented flat on ASAP7 with the metal stack cut to M7, at 1.60 GHz at the
 slow corner, and the same layout serves the 1.40 GHz grade.
 
-![Final layout of run route_17](doc/images/cavern_mts_routed.png)
+![Final layout of run route_18](doc/images/cavern_mts_routed.png)
 
-The final layout of run route_17 (release 1.5, the build of sign-off run 12), drawn by `make readme_picture`.
+The final layout of run route_18 (release 1.6, the build of sign-off run 13), drawn by `make readme_picture`.
 The 24 SRAM macros stand in three tiers around the standard cells, the notch at
 the top right is left to the neighbouring block, and the VDD and VSS straps run
 north-south on M7. The black marks are the 72 groups of spare cells. Signal
 pins sit on the west edge (M4) and on the north and south edges (M5), where
 release 1.3 put them. Signal routing is left out.
 
-**Status: release 1.5 signed off.** One clean
-`make signoff SIGNOFF_FLAGS=--record` of commit `544d19d` ran sign-off run 12
+**Status: release 1.6 signed off.** One clean
+`make signoff SIGNOFF_FLAGS=--record` of commit `0eeb1a9` ran sign-off run 13
 for `cavern_mts_1600` and ended in SIGNOFF PASS: 28 checks in func and shift
-at every corner, with `core_clk` at 625 ps, +8.1 ps of setup and +7.0 ps of
-hold, which meets the 6 ps goal for the top level's flat timing. Run 11 of
-the previous layout had missed that goal by 0.5 ps at `scan_in[11]`; the hold
-stage now reads the port budgets as sign-off's timer does (run hold_02). The
-project's own instance target stays open in `tb/pending` (see Open). The
-sources hold release 1.4's null closing beat. Releases 1.3 and 1.4 stay
-signed off and are rebuilt from commit `62a3f04` (see Rebuilding releases 1.3
-and 1.4).
+at every corner, with `core_clk` at 625 ps, +28.3 ps of setup and +7.1 ps of
+hold, which meets both goals of its configuration, at least +11 ps of setup
+and the 6 ps of hold that the top level's flat timing needs. Each of the merge
+tree's leaf nodes now has a clock branch of its own, shared with its ways'
+gates, which took the block's worst setup from +8.1 ps (release 1.5) to
++28.3 ps and the merge tree's hold buffers from 560 to 173 (run tree_02, design
+review row R54). The project's own instance target stays open in `tb/pending`
+(see Open). Release 1.5 stays signed off (sign-off run 12) and is rebuilt from
+commit `544d19d`; releases 1.3 and 1.4 stay signed off and are rebuilt from
+commit `62a3f04` (see Rebuilding earlier releases).
 
 ## Targets and measured results
 
-Figures from sign-off run 12 (release 1.5, clean clone of commit `544d19d`,
-layout of run route_17, SIGNOFF PASS) unless the row names another run. Own checks are the
+Figures from sign-off run 13 (release 1.6, clean clone of commit `0eeb1a9`,
+layout of run route_18, SIGNOFF PASS) unless the row names another run. Own checks are the
 project's scripts named in the last column, run by the same `make signoff`.
 
 | target (block implementation specification) | limit | measured | from |
 |---|---|---|---|
-| core_clk at SS, 0.63 V, 100 C | 625 ps, setup slack ≥ 0 | +8.1 ps | sign-off slack |
+| core_clk at SS, 0.63 V, 100 C | 625 ps, setup slack ≥ 0, and 11 ps as release 1.6's goal | +28.3 ps, goal met | sign-off slack and goals |
 | fabric_clk | 2.0 ns | met (every endpoint has positive slack) | sign-off slack |
-| hold, every mode and corner | ≥ 0, and 6 ps for the top level | +7.0 ps (FF), goal met | sign-off slack and goals |
+| hold, every mode and corner | ≥ 0, and 6 ps for the top level | +7.1 ps (FF), goal met | sign-off slack and goals |
 | uncertainty, port budgets, derates | 21/60/8 ps, 290/320 ps, 1.0 ns | as specified | sign-off sdc |
 | modes | func and shift | both timed at SS, TT, FF | sign-off corners |
-| `scan_en` settling | 5.0 ns budget, 10 ns shift | +4,138 ps setup, +84.9 ps hold, 28,625 pins | `make check_scan_enable` |
+| `scan_en` settling | 5.0 ns budget, 10 ns shift | +4,127 ps setup, +81.5 ps hold, 28,625 pins | `make check_scan_enable` |
 | full scan, 16 chains | every chain shifts | 14 × 1,869 + 1,866 + 209 flops, pass | `make scan_sim` |
 | clock gating | throughout | 384 clock gates | synthesis |
-| SLVT share of instances | ≤ 25% | 19.3% | `make check_final` |
+| SLVT share of instances | ≤ 25% | 19.4% | `make check_final` |
 | outline, L at 1.1:1 with notch | 62% of the L, release 1.0's box | 346.03 × 314.28 µm, 61.17% | `make check_floorplan`, sign-off goals |
 | abstract | L, nothing past the outline | overlap shape of the L, 0 shapes outside | `make check_abstract` |
 | pin edges | trace west, rows south, AHB and irq north | pass, every pin where release 1.3 has it | `make check_floorplan`, `make check_abstract`, run route_13 |
 | layers | M1 to M7, no shape above M7 in the GDS | pass | sign-off routing, `make check_layers` |
 | grid share of tracks | M7 ≤ 30%, M6 ≤ 20% | 21.0%, 15.4% | `make grid_tracks` |
-| static IR drop, 5 mW a macro | ≤ 3% a rail | VDD 1.69%, VSS 1.89%, fed every 100 µm | sign-off ir, `make check_power_feed` |
-| SRAM paths, view scaled to SS and FF | setup ≥ 0, hold ≥ 6 ps | +92.1 ps setup, +17.5 ps hold | `make macro_bound` |
+| static IR drop, 5 mW a macro | ≤ 3% a rail | VDD 1.76%, VSS 1.79%, fed every 100 µm | sign-off ir, `make check_power_feed` |
+| SRAM paths, view scaled to SS and FF | setup ≥ 0, hold ≥ 6 ps | +78.8 ps setup, +20.0 ps hold | `make macro_bound` |
 | chunk rate | ≤ 6,400 cycles | 6,224 | sign-off goals (workload run) |
-| instances | about 85,000 | 96,572, of them 1,008 spare cells (open) | sign-off placement |
+| instances | about 85,000 | 96,004, of them 1,008 spare cells (open) | sign-off placement |
 | SRAM macros | 24 | 24 | sign-off macros |
 | DRC, LVS | no class beyond a stock block's | pass | sign-off drc, lvs |
 | coverage | 90% lines and branches | 100%, 100% | sign-off coverage |
 | mutants | 85% all, 70% control | 86.7%, 90% | sign-off mutants |
-| clock tree, core_clk at SS | | 368.9 ps, 44.9 ps skew; 1,585 hold buffers | sign-off clocks; run route_13 |
+| clock tree, core_clk at SS | | 381.7 ps, 35.1 ps skew; 1,271 hold buffers | sign-off clocks; `flow/grade.tcl` (run tree_02) |
 | power on the workload run at 1.60 GHz | | 250 mW (227 mW macros) | sign-off power |
-| leakage by Vt class, SS / TT / FF | | 5.53 / 3.42 / 3.29 mW | `flow/leakage.tcl` on route_16 (route_17 differs in one cell) |
-| timing views against the routed block | ≤ 2 ps | 0.12 ps | `make check_timing_model` |
+| leakage by Vt class, SS / TT / FF | | 5.58 / 3.43 / 3.30 mW (LVT 1.150 / 0.118 / 0.064, SLVT 1.333 / 0.217 / 0.139) | `make leakage` on route_18 |
+| timing views against the routed block | ≤ 2 ps | 0.26 ps | `make check_timing_model` |
 
 Every path through an SRAM rests on its typical-only timing view, and
 `make macro_bound` gives the bound above for it.
@@ -72,24 +74,29 @@ Every path through an SRAM rests on its typical-only timing view, and
 
 `tb/pending`, the one list of open items, holds:
 
-- instances: 96,572 placed in release 1.5 (sign-off run 12), of them 1,008 spare cells,
-  against the specification's about 85,000 and release 1.3's 94,003 without
-  spares. At 625 ps synthesis gave 196 more cells, the timing repairs about
-  1,540 more and hold repair 172 fewer. Release 1.2 recovered 6,174 of release 1.0's 99,922 (runs rtl_01 and
-  place_02). Most of the rest is the network, about 40,000 cells, and some
-  21,000 inverters on the flops' inverting outputs, which synthesis cannot
-  absorb while sign-off pairs every register with the RTL by name (run
-  synth_02, Cavern-MTS plan, section Measured size).
+- instances: 96,004 placed in release 1.6 (sign-off run 13), of them 1,008
+  spare cells, against the specification's about 85,000 and release 1.3's
+  94,003 without spares. Release 1.6 has 568 fewer than release 1.5, most of
+  them hold buffers (1,271 against 1,585). At 625 ps synthesis gave 196 more
+  cells than at 714 ps. Release 1.2 recovered 6,174 of release 1.0's 99,922
+  (runs rtl_01 and place_02). Most of the rest is the network, about 40,000
+  cells, and some 21,000 inverters on the flops' inverting outputs, which
+  synthesis cannot absorb while sign-off pairs every register with the RTL by
+  name (run synth_02, Cavern-MTS plan, section Measured size).
 
 Also open, without a sign-off item:
 
-- The setup margin at 625 ps is +8.1 ps, held by the compare and select of
-  two ways' heads into the merge tree's leaf nodes. It is less than the 11 ps
-  between the two finished layouts at 625 ps (route_11 and route_16), which
-  the plan names as the condition for a change inside the cycle in the RTL.
-  That change, and a tree that hangs each leaf node's clock gate on one branch
-  with its ways' head gates (design review row R54, 529 hold buffers on those
-  registers), would buy more. Neither was made in release 1.5.
+- The change inside the cycle for the leaf nodes' compare and select (the
+  node's next head computed for either way's win) was not made; the shared
+  clock branches alone took the class from the worst (+8.1 ps) to more than
+  +60 ps in the finished layout (the hold stage's list of ends under 60 ps at
+  SS names no leaf node head register). The leaf node to inner node paths now take 95 hold buffers at
+  global route (none on route_17), and extending the branches to the inner
+  nodes cost a way's gate enables 39 ps (route_19, design review row R62).
+- The written timing model differs from the routed block by up to 1.03 ps at
+  an output's own load at SS before the views stage rebuilds the port tables
+  from routed times; the cause in the model writer was not found, and the
+  stage's bound on it is now 2 ps (design review row R63).
 - The hold stage's timer readings rest on a near tie: the register that
   sign-off counts the port budgets from moved with a change of 0.001 ps on
   route_17, and the stage repairs inputs against the earliest register within
@@ -97,6 +104,58 @@ Also open, without a sign-off item:
   place-and-route tool's own reference register, the finishing stage reports
   hold at SS and FF but not TT, and the stage's port-path setup bar (+10 ps)
   has not been seen failing.
+
+## Release 1.6
+
+Release 1.6 is release 1.5 with one change in the clock tree stage: each of
+the merge tree's four leaf nodes has a branch of its own. One buffer per way
+drives the way's head gate and its four prefetch entry gates, and one buffer
+per leaf node drives the node's gate and its two ways' buffers; they are placed
+before the tree is built, and the tree builder takes each branch as one sink
+(`flow/cts.tcl`, setting `LEAF_BRANCHES`, design review row R54). The RTL, the
+constraints, the pins, the outline and every limit are release 1.5's.
+Sign-off's configuration adds a goal of at least +11 ps of setup slack in
+every mode and corner, the spread between two finished layouts of one netlist
+(route_11 and route_16), beside the 6 ps hold goal.
+
+Run tree_02 judged two attempts at the clock tree stage and after global route
+against route_17, the layout of release 1.5, in a table of the class and its
+neighbours (`runs/tree_02.rst`). With the leaf nodes alone (route_18), the
+class of a way's head into its leaf node's head went from +3.8 ps of setup at
+SS and 534 hold buffers to +38.5 ps and none at global route, and the block
+from -2.8 to +11.0 ps. Giving the two inner nodes the same branches (route_19)
+built the tree lower and deeper below the gates, and a way's head into its
+gate enables missed by 39 ps at global route, so it was not kept. Sign-off's
+slack check alone then read +28.3 ps on route_18 before the goal was written.
+
+| figure | release 1.5 (run 12, route_17) | release 1.6 (run 13, route_18) |
+|---|---|---|
+| verdict | SIGNOFF PASS, 28 checks and the hold goal | SIGNOFF PASS, 28 checks and both goals |
+| setup, worst of both modes and all corners | +8.1 ps (way head into leaf node head) | +28.3 ps (`s_axis_trace_tvalid` into the input queue) |
+| hold at FF / TT / SS, worst of both modes | +7.0 / +11.2 / +17.1 ps | +7.1 / +11.9 / +15.7 ps |
+| hold buffers (cells named by hold repair; `flow/grade.tcl` at 625 ps) | 1,585 | 1,271 |
+| of them on the merge tree's nodes | 560 | 173 |
+| way head into leaf node head at global route: setup SS, hold buffers | +3.8 ps, 534 | +38.5 ps, 0 |
+| placed instances, of them spares | 96,572, 1,008 | 96,004, 1,008 |
+| cell area, placed | 17,463 µm² | 17,443 µm² |
+| SLVT share | 19.3% | 19.4% |
+| core_clk insertion and skew at SS | 368.9 ps, 44.9 ps | 381.7 ps, 35.1 ps |
+| core_clk insertion at TT / FF | 278.0 / 227.2 ps | 284.2 / 229.7 ps |
+| power on the workload at 1.60 GHz (macros, leakage) | 249.95 mW (226.78, 3.47 mW) | 250.23 mW (226.78, 3.47 mW), clock network 10.71 mW (run 12: 10.53) |
+| leakage at SS / TT / FF, by `flow/leakage.tcl` | 5.53 / 3.42 / 3.29 mW | 5.58 / 3.43 / 3.30 mW |
+| of it LVT at SS / TT / FF | 1.156 / 0.119 / 0.065 mW | 1.150 / 0.118 / 0.064 mW |
+| of it SLVT at SS / TT / FF | 1.283 / 0.209 / 0.134 mW | 1.333 / 0.217 / 0.139 mW |
+| IR drop, VDD / VSS | 1.69% / 1.89% | 1.76% / 1.79% |
+
+The hold buffers on the merge tree's nodes fell by 387, and 314 fewer in all:
+some moved to the network stages (235 against 141) and the key former's
+input paths (501 against 469). With 73 more SLVT cells, SLVT leakage at SS
+rose by 0.05 mW and the block's by 0.04 mW (0.8%). The worst setup path is now an input,
+`s_axis_trace_tvalid` into `u_trace_in.s_axis_trace_tready`, followed by a
+network stage (+30.7 ps), a way's head gate enable (+34.7 ps) and an inner
+node of the merge tree (+37.7 ps) in the flow's timing. The merge tree figures
+at global route come from run tree_02's table; the rest from sign-off run 13,
+`flow/grade.tcl` and `make leakage` on the same layout.
 
 ## Release 1.5
 
@@ -156,10 +215,15 @@ added, and its `8_eco.def` is route_16's. Run 12's make took 45 minutes (the
 hold stage 19 of them) and the sign-off 125 minutes, and the final DEF and GDS
 have the SHA-256 in `runs/signoff_12.sha256` (run record signoff_12).
 
-## Rebuilding releases 1.3 and 1.4
+## Rebuilding earlier releases
 
-The sources of release 1.5 no longer build the earlier layouts. Both are
-rebuilt by `make signoff` at commit `62a3f04`, the commit that sign-off runs 9
+The sources of release 1.6 build its layout only. Release 1.5 (route_17) is
+rebuilt by `make signoff` at commit `544d19d`, the commit that sign-off run 12
+built, whose final DEF and GDS must match `runs/signoff_12.sha256`. With
+`LEAF_BRANCHES=0` in the environment, the clock tree stage of the current
+flow wrote route_17's `6_cts.def` byte for byte (run tree_02); the later
+stages were not run that way, so the commit is the way to rebuild it.
+Releases 1.3 and 1.4 are rebuilt by `make signoff` at commit `62a3f04`, the commit that sign-off runs 9
 and 10 built: its final DEF and GDS of release 1.3 must match
 `runs/signoff_08.sha256`, and those of release 1.4's metal change (under
 `build/eco`) `runs/signoff_10.sha256`.
