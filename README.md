@@ -157,6 +157,13 @@ node of the merge tree (+37.7 ps) in the flow's timing. The merge tree figures
 at global route come from run tree_02's table; the rest from sign-off run 13,
 `flow/grade.tcl` and `make leakage` on the same layout.
 
+Run 13's make took 38 minutes and its sign-off 81; three builds before it were
+stopped (runs/signoff_13.rst): one at the views stage, whose bound on the
+written model's output times was 1 ps and met 1.03 ps (now 2 ps, design
+review row R63), and one whose CI run failed sign-off's lock check after a
+change to a locked bench file (R64). `.ci/run` passed on a clone of `0eeb1a9`.
+Commits after `0eeb1a9` change only records and documents.
+
 ## Release 1.5
 
 Release 1.5 is the 1.60 GHz speed grade (625 ps at SS), with release 1.4's
